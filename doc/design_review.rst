@@ -39,7 +39,7 @@ First review
      - In scan shift, arbitrary values pass through the registered reset copy that feeds the slices. Used as an asynchronous reset it would clear slice flip-flops during shift, and the chains would unload zeros.
      - high
      - Only the reset synchronisers have an asynchronous reset. Every other flip-flop has a synchronous reset or none.
-     - scan shift simulation through all 21 chains with random data
+     - scan shift simulation through all 23 chains with random data
    * - 6
      - The writeback carries only slot and row tags. A separate half signal that the matrix unit does not drive is tied low, and both halves of a row go to slices 0 and 1.
      - high

@@ -21,7 +21,7 @@ The values below are fixed for the built design.
      - 8
      - peer ingress FIFO entries, and so the credits that the link receive block holds after reset
    * - ``SCAN_CHAINS``
-     - 21
+     - 23
      - width of ``scan_in`` and ``scan_out``
    * - ``CREDIT_START``
      - 16
@@ -157,11 +157,11 @@ Every output is driven from a register. No path from an input port to an output 
      - test mode, holds the reset synchronisers in bypass
    * - ``scan_in``
      - in
-     - 21
+     - 23
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 21
+     - 23
      - scan chain outputs
 
 Data layout
@@ -185,7 +185,7 @@ The link receive block sends a peer beat by raising ``peer_valid`` for one cycle
 
 After ``rst_core_n`` deasserts, ``peer_credit`` stays low for ``CREDIT_START`` cycles at least and then gives ``PEER_CREDITS`` initial pulses on consecutive cycles, the first of them no later than cycle ``CREDIT_START + 2``. The link receive block must be out of reset and counting by cycle ``CREDIT_START``. A beat sent without a credit, or during a core reset, is lost.
 
-A peer beat with source 0, or with a source that the active schedule of its slot does not contain, is discarded. Its credit is returned and ``STATUS.BAD_SOURCE`` is set.
+While ``ENABLE`` is set, a peer beat with source 0, or with a source that the active schedule of its slot does not contain, is discarded. Its credit is returned and ``STATUS.BAD_SOURCE`` is set. A local beat for a slot whose active schedule has no local step waits at the head of the writeback ingress until a core reset.
 
 Release port
 ------------
@@ -200,11 +200,13 @@ Order and completion
 Schedules
 ~~~~~~~~~
 
-Each slot has an active schedule of up to 16 steps. Step ``k`` names the source of the ``k``-th contribution to be added and carries a last-step flag. The first step whose flag is set ends the schedule. If no step of the 16 has its flag set, step 15 is the last. A source must not appear twice in one schedule, and a schedule that breaks this gives undefined sums for that slot alone.
+Each slot has an active schedule of up to 16 steps. Step ``k`` names the source of the ``k``-th contribution to be added and carries a last-step flag. The first step whose flag is set ends the schedule. If no step of the 16 has its flag set, step 15 is the last.
 
-Each slot also has a next schedule, which software writes through the table window. A write to ``SCHED_COMMIT`` marks the next schedule of each selected slot as pending. A pending slot takes its next schedule as its active schedule as soon as it is free: at once if it is free when the commit is written, else when its current tile has been released. A slot that has never taken a schedule since the core reset has no active schedule, and beats for it wait at the head of their ingress.
+The system must keep three rules, because the beats carry no tile identity. A source appears at most once in a schedule. A source sends all 64 beats of one contribution to a slot before it sends any beat of its next contribution to that slot. A source sends to a slot only while the slot's active schedule names it, and a new schedule taken by a slot names every source whose beats for that slot are already staged. A beat that breaks these rules can hold the peer ingress, and the unit then stops taking peer beats until a core reset.
 
-A slot is free when it holds no tile, that is before the first beat of a tile is accepted and after the 64th release beat of that tile has been transferred. A schedule write to a busy slot therefore never changes the tile in progress.
+Each slot also has a next schedule, which software writes through the table window. A write to ``SCHED_COMMIT`` marks the next schedule of each selected slot as pending. A pending slot takes its next schedule as its active schedule as soon as it is free: at once if it is free when the commit is written, else when its current tile has been released. Taking a schedule copies the next schedule into the active one, which takes up to 10 cycles, and the next schedule keeps what software last wrote. A slot that has never taken a schedule since the core reset has no active schedule. Beats for such a slot, and beats for a free slot with a commit pending, wait at the head of their ingress.
+
+A slot is busy from the cycle in which the first beat of a tile is taken in turn until the cycle after the 64th release beat of that tile has been transferred, and free otherwise. Early beats that are only staged leave the slot free. A schedule write to a busy slot therefore never changes the tile in progress.
 
 Steps
 ~~~~~
@@ -226,13 +228,17 @@ Same address, same resource
    * - a local and a peer beat of the same half row in flight together
      - added in step order; the order of acceptance at the two ports does not matter
    * - a local and a peer beat for the same half in the same cycle
-     - one waits for a cycle; which one is free
+     - one waits for a cycle; the beat that waited at the last such conflict goes first
    * - two steps of one slot on the same row
      - added in step order
    * - a schedule write to a busy slot's next schedule
      - no effect on the tile in progress; taken when the slot is free and a commit is pending
    * - a commit written while an earlier commit of the slot is pending
      - the slot takes the next schedule as it stands when the slot becomes free
+   * - a beat taken in the cycle in which a commit to its free slot is written
+     - belongs to the old schedule
+   * - a ``STATUS`` event in the cycle of a write that clears the bit
+     - the bit is set
    * - a register access while ``rst_core_n`` is asserted
      - acknowledged after the core reset ends, see `Resets`_
    * - beats of one tile at the release port
@@ -299,7 +305,9 @@ Registers
 
 ``SCHED_NEXT`` holds four words for each slot. Slot ``s``, word ``w`` is at ``0x0100 + 16s + 4w`` and holds steps ``4w`` to ``4w+3``. Byte ``j`` of the word describes step ``4w+j``: bits 3:0 are the source and bit 4 is the last-step flag. Bits 7:5 of each byte are stored and read back but have no effect. The words are held in the schedule table SRAM, so they are undefined after power-up, and a core reset does not change them.
 
-Clearing ``ENABLE`` stops the taking of beats from the ingress heads. Beats already taken are summed and released. Peer beats still arrive while ``ENABLE`` is clear and fill the peer ingress.
+Clearing ``ENABLE`` stops the taking of beats from the ingress heads. Beats already taken, staged beats included, are summed and released. Peer beats still arrive while ``ENABLE`` is clear and fill the peer ingress.
+
+``PEER_STALL`` counts only the cycles in which an early beat at the head of the peer ingress waits for a staging buffer. It is set when that wait exceeds ``STALL_LIMIT`` cycles, within two further cycles.
 
 Resets
 ------
@@ -325,9 +333,9 @@ While ``rst_core_n`` is asserted and until the core domain leaves reset, ``mwb_r
 
 A register access waiting when ``rst_core_n`` asserts, or raised during it, is carried out after the core reset ends and is then acknowledged. An access whose acknowledge the core had already given can be carried out a second time after the reset. Because the reset has cleared the registers first, the result is that of one access.
 
-``rst_reg_n`` alone drops ``reg_ack`` and abandons the access in progress, which may or may not have taken effect. The core domain and its traffic are not disturbed. A new request is taken in the first ``clk_reg`` cycle after ``rst_reg_n`` deasserts and is carried out once.
+``rst_reg_n`` alone drops ``reg_ack`` and abandons the access in progress, which may or may not have taken effect. The core domain and its traffic are not disturbed. A request may be raised in the first ``clk_reg`` cycle after ``rst_reg_n`` deasserts. It is taken within three ``clk_reg`` cycles and is carried out once.
 
 Scan
 ----
 
-In shift mode (``scan_en`` high and ``scan_mode`` high) the chains shift on ``clk_core`` and ``clk_reg`` at 100 MHz. Chains 0 to 15 lie in the slices, four in each (slice ``s`` holds chains ``4s`` to ``4s+3``), chains 16 to 19 in the top core domain and chain 20 in the ``clk_reg`` domain. ``scan_mode`` holds both reset synchronisers in bypass so that the reset ports control the resets directly. In functional mode ``scan_en`` and ``scan_mode`` are low.
+In shift mode (``scan_en`` high and ``scan_mode`` high) the chains shift on ``clk_core`` and ``clk_reg`` at 100 MHz. Chains 0 to 15 lie in the slices, four in each (slice ``s`` holds chains ``4s`` to ``4s+3``), chains 16 to 21 in the top core domain and chain 22 in the ``clk_reg`` domain. ``scan_mode`` holds both reset synchronisers in bypass so that the reset ports control the resets directly. In capture (``scan_mode`` high, ``scan_en`` low) the flip-flops load their functional inputs and the reset ports act directly. In functional mode ``scan_en`` and ``scan_mode`` are low.

@@ -388,7 +388,7 @@ Scan
 
 Every flip-flop is a scan flip-flop except the four flip-flops of the two reset synchronisers. These are the only flip-flops with an asynchronous reset, because no scan flip-flop in the library has one. The others have a synchronous reset or none, so shifting arbitrary data through a reset register, such as the copy that feeds the slices, changes no other flip-flop's contents. ``scan_mode`` holds both reset synchronisers in bypass so that the reset ports control the resets in test.
 
-Each chain lies in one clock domain and holds at most 2,000 flip-flops. The planned flip-flop counts give the 21 chains of Interface, Scan:
+Each chain lies in one clock domain and holds at most 2,000 flip-flops. The flip-flop counts of the first synthesis give the 23 chains of Interface, Scan:
 
 .. list-table::
    :header-rows: 1
@@ -400,21 +400,21 @@ Each chain lies in one clock domain and holds at most 2,000 flip-flops. The plan
      - per chain
    * - four in each slice
      - ``clk_core``
-     - input queue 1,070, read data and operand 790, adder stages 1,970, write register and queues 1,330, ``sum_`` register, hazard and credit state 540
-     - about 5,700 a slice
-     - about 1,430
-   * - four in the top
+     - input queue, read data and operands, adder stages, write register and queues, release FIFO, hazard and credit state
+     - 6,212 a slice
+     - about 1,550
+   * - six in the top
      - ``clk_core``
-     - writeback ingress 1,050, peer ingress 2,170, crossbar 1,080, release merge 2,520, sequencer and staging state 900, register block 90
-     - about 7,800
-     - about 1,950
+     - writeback ingress, peer ingress, crossbar, release merge, sequencer and staging state, register block core side
+     - about 8,800
+     - about 1,470
    * - one
      - ``clk_reg``
      - register block, ``clk_reg`` side
      - about 100
      - about 100
 
-The top's four chains sit within a few percent of the limit on this estimate. The flip-flop counts of each synthesis are recorded in runs/.
+Four chains would have held about 2,200 flip-flops each in the top, over the limit, so the top has six. The flip-flop counts of each synthesis are recorded in runs/.
 
 The clock gates pass the clock while ``scan_en`` is high, so the gated registers shift as well.
 

@@ -1,0 +1,286 @@
+module rsu_release_merge (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // rounded groups from the slices
+  input  logic [3:0]        sum_valid,
+  input  logic [3:0][127:0] sum_data,
+  input  logic [1:0][3:0]   pair_slot,
+  input  logic [1:0][4:0]   pair_row,
+  output logic [3:0]        sum_credit,
+
+  // release-bound beats entering the slices, one flag per half
+  input  logic [1:0] release_entering,
+  output logic       release_room,
+
+  // release port
+  output logic         rel_valid,
+  input  logic         rel_ready,
+  output logic [255:0] rel_data,
+  output logic [3:0]   rel_slot,
+  output logic [5:0]   rel_row,
+  output logic         rel_last,
+
+  // slot completion
+  output logic       tile_done,
+  output logic [3:0] tile_done_slot
+);
+
+  localparam int MergeDepth = 4;
+
+  // beats between the crossbar and the release register at which staged
+  // last steps stop draining; the path holds about 12 when it flows freely
+  localparam logic [6:0] ReleaseWindow = 7'd16;
+
+  logic [3:0][MergeDepth-1:0][127:0] entry_data;
+  logic [1:0][MergeDepth-1:0][3:0]   entry_slot;
+  logic [1:0][MergeDepth-1:0][4:0]   entry_row;
+  logic [3:0][1:0]                   write_pointer_q;
+  logic [3:0][3:0]                   read_select_q;
+  logic [3:0][2:0]                   fill_q;
+  logic [3:0]                        filled_q;
+  logic [3:0]                        pop;
+
+  // per-slice fifos
+  // the two slices of a pair send the same slot and row in the same cycle,
+  // so only the even slice's fifo keeps them
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    for (genvar i = 0; i < MergeDepth; i++) begin : g_entry
+      logic         entry_clk;
+      logic [127:0] data_q;
+
+      rsu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (sum_valid[s] & (write_pointer_q[s] == 2'(i))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        data_q <= sum_data[s];
+      end
+
+      assign entry_data[s][i] = data_q;
+
+      if (s % 2 == 0) begin : g_tags
+        logic [3:0] slot_q;
+        logic [4:0] row_q;
+
+        always_ff @(posedge entry_clk) begin
+          slot_q <= pair_slot[s / 2];
+          row_q <= pair_row[s / 2];
+        end
+
+        assign entry_slot[s / 2][i] = slot_q;
+        assign entry_row[s / 2][i] = row_q;
+      end
+    end
+
+    logic [2:0] fill_kept;
+    logic [2:0] fill_popped;
+
+    assign fill_kept = fill_q[s] + 3'(sum_valid[s]);
+    assign fill_popped = fill_kept - 3'd1;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer_q[s] <= '0;
+        read_select_q[s] <= 4'b0001;
+        fill_q[s] <= '0;
+        filled_q[s] <= 1'b0;
+        sum_credit[s] <= 1'b0;
+      end else begin
+        write_pointer_q[s] <= write_pointer_q[s] + 2'(sum_valid[s]);
+        if (pop[s]) begin
+          read_select_q[s] <= {read_select_q[s][2:0], read_select_q[s][3]};
+        end
+        fill_q[s] <= pop[s] ? fill_popped : fill_kept;
+        filled_q[s] <= pop[s] ? (fill_popped != 3'd0) : (fill_kept != 3'd0);
+        sum_credit[s] <= pop[s];
+      end
+    end
+  end
+
+  // pair head tags
+  logic [1:0][3:0] head_slot;
+  logic [1:0][4:0] head_row;
+
+  for (genvar h = 0; h < 2; h++) begin : g_pair
+    logic [3:0] slot;
+    logic [4:0] row;
+
+    always_comb begin
+      slot = '0;
+      row = '0;
+      for (int i = 0; i < MergeDepth; i++) begin
+        slot = slot | ({4{read_select_q[2*h][i]}} & entry_slot[h][i]);
+        row = row | ({5{read_select_q[2*h][i]}} & entry_row[h][i]);
+      end
+    end
+
+    assign head_slot[h] = slot;
+    assign head_row[h] = row;
+  end
+
+  // round robin between the halves
+  logic [1:0] pair_ready;
+  logic       pair_any;
+  logic       pick;
+  logic       load;
+  logic       prefer_q;
+
+  assign pair_ready[0] = filled_q[0] & filled_q[1];
+  assign pair_ready[1] = filled_q[2] & filled_q[3];
+  assign pair_any = |pair_ready;
+  assign pick = pair_ready[1] & (prefer_q | ~pair_ready[0]);
+  assign load = pair_any & (~rel_valid | rel_ready);
+  assign pop[0] = load & ~pick;
+  assign pop[1] = load & ~pick;
+  assign pop[2] = load & pick;
+  assign pop[3] = load & pick;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefer_q <= 1'b0;
+    end else if (load) begin
+      prefer_q <= ~pick;
+    end
+  end
+
+  // pair head data, selected for the chosen pair
+  logic [3:0][127:0] head_data;
+  logic [127:0]      low_data;
+  logic [127:0]      high_data;
+
+  for (genvar s = 0; s < 4; s++) begin : g_head
+    logic [127:0] data;
+
+    always_comb begin
+      data = '0;
+      for (int i = 0; i < MergeDepth; i++) begin
+        data = data | ({128{(pick == 1'(s / 2)) & read_select_q[s][i]}} & entry_data[s][i]);
+      end
+    end
+
+    assign head_data[s] = data;
+  end
+
+  assign low_data = head_data[0] | head_data[2];
+  assign high_data = head_data[1] | head_data[3];
+
+  // released beats per slot
+  // both pair heads look up their slot's count in parallel, and the pair
+  // choice comes last
+  logic [15:0][5:0] released_q;
+  logic [1:0][15:0] head_slot_hot;
+  logic [1:0][5:0]  head_released;
+  logic [1:0]       head_last;
+  logic [3:0]       pick_slot;
+  logic [15:0]      pick_slot_hot;
+  logic [5:0]       pick_released;
+  logic             pick_last;
+
+  for (genvar h = 0; h < 2; h++) begin : g_count
+    logic [5:0] count;
+
+    assign head_slot_hot[h] = 16'd1 << head_slot[h];
+
+    always_comb begin
+      count = '0;
+      for (int t = 0; t < 16; t++) begin
+        count = count | ({6{head_slot_hot[h][t]}} & released_q[t]);
+      end
+    end
+
+    assign head_released[h] = count + 6'd1;
+    assign head_last[h] = (count == 6'd63);
+  end
+
+  assign pick_slot = pick ? head_slot[1] : head_slot[0];
+  assign pick_slot_hot = pick ? head_slot_hot[1] : head_slot_hot[0];
+  assign pick_released = pick ? head_released[1] : head_released[0];
+  assign pick_last = pick ? head_last[1] : head_last[0];
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 16; t++) begin
+      if (!rst_n) begin
+        released_q[t] <= '0;
+      end else if (load & pick_slot_hot[t]) begin
+        released_q[t] <= pick_released;
+      end
+    end
+  end
+
+  // release register
+  logic rel_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_valid_q <= 1'b0;
+      rel_last <= 1'b0;
+    end else begin
+      rel_valid_q <= load | (rel_valid_q & ~rel_ready);
+      if (load) begin
+        rel_last <= pick_last;
+      end
+    end
+  end
+
+  // the release data is gated on its load, so rel_ready drives a clock
+  // gate enable and not a hold multiplexer on every bit
+  logic release_clk;
+
+  rsu_clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
+    rel_data <= {high_data, low_data};
+    rel_slot <= pick_slot;
+    rel_row <= {head_row[pick], pick};
+  end
+
+  assign rel_valid = rel_valid_q;
+
+  // tile completion
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_done <= 1'b0;
+    end else begin
+      tile_done <= rel_valid_q & rel_ready & rel_last;
+    end
+    tile_done_slot <= rel_slot;
+  end
+
+  // release path occupancy
+  // counted from a registered copy of the load, to keep rel_ready off the
+  // counter; the count runs a cycle high, which only delays a drain
+  logic [6:0] outstanding_q;
+  logic [6:0] outstanding_next;
+  logic       room_q;
+  logic       load_q;
+
+  assign outstanding_next = outstanding_q
+                          + 7'(release_entering[0])
+                          + 7'(release_entering[1])
+                          - 7'(load_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding_q <= '0;
+      room_q <= 1'b1;
+      load_q <= 1'b0;
+    end else begin
+      outstanding_q <= outstanding_next;
+      room_q <= (outstanding_next < ReleaseWindow);
+      load_q <= load;
+    end
+  end
+
+  assign release_room = room_q;
+
+endmodule
