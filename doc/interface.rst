@@ -202,7 +202,7 @@ Schedules
 
 Each slot has an active schedule of up to 16 steps. Step ``k`` names the source of the ``k``-th contribution to be added and carries a last-step flag. The first step whose flag is set ends the schedule. If no step of the 16 has its flag set, step 15 is the last.
 
-The system must keep three rules, because the beats carry no tile identity. A source appears at most once in a schedule. A source sends all 64 beats of one contribution to a slot before it sends any beat of its next contribution to that slot. A source sends to a slot only while the slot's active schedule names it, and a new schedule taken by a slot names every source whose beats for that slot are already staged. A beat that breaks these rules can hold the peer ingress, and the unit then stops taking peer beats until a core reset.
+The system must keep four rules, because the beats carry no tile identity. A source appears at most once in a schedule. A source sends all 64 beats of one contribution to a slot before it sends any beat of its next contribution to that slot. A source sends to a slot beats of the tile in progress and of the tile after it only, so it sends nothing for the tile after that until the tile in progress has been released. A source sends to a slot only while the slot's active schedule names it, and a new schedule taken by a slot names every source whose beats for that slot are already staged. A beat that breaks these rules can hold the peer ingress, and the unit then stops taking peer beats until a core reset.
 
 Each slot also has a next schedule, which software writes through the table window. A write to ``SCHED_COMMIT`` marks the next schedule of each selected slot as pending. A pending slot takes its next schedule as its active schedule as soon as it is free: at once if it is free when the commit is written, else when its current tile has been released. Taking a schedule copies the next schedule into the active one, which takes up to 10 cycles, and the next schedule keeps what software last wrote. A slot that has never taken a schedule since the core reset has no active schedule. Beats for such a slot, and beats for a free slot with a commit pending, wait at the head of their ingress.
 
