@@ -1,0 +1,61 @@
+export DESIGN_NAME = rsu_top
+export PLATFORM = asap7
+
+# hardened slice, from the slice's own build
+SLICE_VIEWS ?= build/rsu_slice/views
+SLICE_LEF ?= $(SLICE_VIEWS)/rsu_slice.lef
+SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/rsu_slice_WC.lib
+SLICE_LIB_FAST ?= $(SLICE_VIEWS)/rsu_slice_BC.lib
+SLICE_GDS ?= build/rsu_slice/final.gds
+
+# top macros, with typical views only
+TOP_MACROS = fakeregfile_128x64 fakeram7_256x32
+TOP_MACRO_LIBS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# synthesis
+# The slice's Liberty makes rsu_slice a black box. Its own units stay out,
+# because their bank macro has no view at this level.
+export SYNTH_HDL_FRONTEND = slang
+SLICE_ONLY_RTL = $(filter-out rtl/rsu_clock_gate.sv,$(shell jq -r '.files[]' designs/rsu_slice.json))
+export VERILOG_FILES ?= $(filter-out $(SLICE_ONLY_RTL),$(shell jq -r '.files[]' design.json))
+export SDC_FILE = constraints/rsu_top.func.sdc
+export ADDITIONAL_LEFS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(TOP_MACRO_LIBS) $(SLICE_LIB_SLOW)
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export SYNTH_HIERARCHICAL = 0
+# plain gates map the credit counters faster at SS than the kit's adder cells
+export ADDER_MAP_FILE :=
+
+# both corners in timing repair
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(SLICE_LIB_SLOW)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(SLICE_LIB_FAST)
+
+# floorplan
+# The L outline follows from the slice abstract, see outline.tcl.
+export DIE_AREA := $(shell tclsh flow/rsu_top/outline.tcl $(SLICE_LEF) die)
+export CORE_AREA := $(shell tclsh flow/rsu_top/outline.tcl $(SLICE_LEF) core)
+export MACRO_PLACEMENT_TCL = flow/rsu_top/floorplan.tcl
+export MACRO_PLACE_HALO = 2.16 2.16
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = flow/rsu_top/pdn.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# placement
+export PLACE_DENSITY = 0.55
+export PRE_IO_PLACEMENT_TCL = flow/rsu_top/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/rsu_top/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/common/supplies.tcl
+export POST_DETAIL_PLACE_TCL = flow/rsu_top/place_repair.tcl
+export SCAN_SYNC_FIRST = u_reg_block.u_request_sync.stage1* u_reg_block.u_ack_sync.stage1*
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
