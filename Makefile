@@ -1,0 +1,50 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+export TMPDIR := /tmp
+
+NUM_CORES := 4
+
+.PHONY: all
+all: slice
+
+include flow/common/block.mk
+-include flow/rsu_top/top.mk
+
+# slice
+SLICE := build/rsu_slice
+
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice slice
+synth-slice: $(SLICE)/synth.v
+floorplan-slice: $(SLICE)/floorplan.odb
+place-slice: $(SLICE)/placed.odb
+cts-slice: $(SLICE)/cts.odb
+route-slice: $(SLICE)/routed.odb
+slice: $(SLICE)/final.odb
+
+# slice views for the top; the placed ones serve its floorplan until the
+# slice is routed, and their figures are estimates
+.PHONY: views-slice views-slice-placed
+views-slice: $(SLICE)/final.odb
+	$(call write_views,rsu_slice,6_final)
+
+views-slice-placed: $(SLICE)/placed.odb
+	$(call write_views,rsu_slice,3_place)
+
+# a second synthesis at six lanes, for the cell count only
+.PHONY: count-slice-lanes
+count-slice-lanes: $(SLICE)/synth.v
+	$(MAKE) --no-print-directory $(SLICE)/lanes6/rsu_slice/synth.v ORFS_EXTRA="VERILOG_TOP_PARAMS='LANES 6'"
+	grep -H "cells$$" $(SLICE)/reports/asap7/rsu_slice/base/synth_stat.txt \
+	  $(SLICE)/lanes6/rsu_slice/reports/asap7/rsu_slice/base/synth_stat.txt
+
+# continuous integration of the slice: through global placement, then the
+# floorplan and scan checks and the early sign-off
+.PHONY: ci-slice check-slice-floorplan early-slice
+ci-slice: check-slice-floorplan early-slice
+
+check-slice-floorplan: $(SLICE)/global.odb
+	CHECK_DB=$(SLICE)/global.odb CHECK_CONFIG=flow/rsu_slice/config.mk CHECK_GLOBAL=1 \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(SLICE)/check_floorplan.log
+
+early-slice: $(SLICE)/global.odb
+	signoff run signoff/rsu_slice.toml --early $(SLICE)/global.odb -j $(NUM_CORES)

@@ -1,0 +1,74 @@
+{
+  "top": "rsu_slice",
+  "files": [
+    "rtl/rsu_clock_gate.sv",
+    "rtl/rsu_fp32_add.sv",
+    "rtl/rsu_bf16_round.sv",
+    "rtl/rsu_input_queue.sv",
+    "rtl/rsu_issue.sv",
+    "rtl/rsu_write_queue.sv",
+    "rtl/rsu_bank_ram.sv",
+    "rtl/rsu_release_fifo.sv",
+    "rtl/rsu_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_sync_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rsu_tb",
+    "files": [
+      "rtl/rsu_sync.sv",
+      "rtl/rsu_reset_sync.sv",
+      "rtl/rsu_wb_ingress.sv",
+      "rtl/rsu_peer_ingress.sv",
+      "rtl/rsu_peer_stage.sv",
+      "rtl/rsu_stage_ram.sv",
+      "rtl/rsu_table_ram.sv",
+      "rtl/rsu_sequencer.sv",
+      "rtl/rsu_crossbar.sv",
+      "rtl/rsu_release_merge.sv",
+      "rtl/rsu_reg_block.sv",
+      "rtl/rsu_top.sv",
+      "sim/fakeregfile_128x64.sv",
+      "sim/fakeram7_256x32.sv",
+      "tb/rsu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rsu_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rsu_slice/config.mk",
+    "sdc": [
+      "constraints/rsu_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

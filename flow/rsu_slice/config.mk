@@ -1,0 +1,54 @@
+export DESIGN_NAME = rsu_slice
+export PLATFORM = asap7
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(shell jq -r '.files[]' designs/rsu_slice.json)
+export SDC_FILE = constraints/rsu_slice.func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# both corners in timing repair
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export DIE_AREA = 0 0 115.56 176.04
+export CORE_AREA = 2.16 2.16 113.40 173.88
+export MACRO_PLACEMENT_TCL = flow/rsu_slice/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = flow/rsu_slice/pdn.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# placement
+export PLACE_DENSITY = 0.60
+export PRE_IO_PLACEMENT_TCL = flow/rsu_slice/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/common/supplies.tcl
+export POST_DETAIL_PLACE_TCL = flow/common/supplies.tcl
+export SCAN_CHAINS = 4
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+
+# clock tree
+export PRE_CTS_TCL = flow/rsu_slice/cts_pre.tcl
+export POST_CTS_TCL = flow/rsu_slice/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_SDC = constraints/rsu_slice.func.sdc
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

@@ -1,0 +1,14 @@
+run,block,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
+synth-lanes8,rsu_slice,synthesis,,,,,,9530,29777,rsu_slice-synth-lanes.rst
+synth-lanes6,rsu_slice,synthesis,,,,,,9150,26573,rsu_slice-synth-lanes.rst
+place1,rsu_slice,global placement (failed at scan stitching),,,,,,,,rsu_slice-place-scan-tie.rst
+place2,rsu_slice,detailed placement,68.6,0.0,1.4,,,10114,29388,rsu_slice-place-supplies.rst
+place3,rsu_slice,detailed placement,67.8,0.0,0.2,,,9970,28019,rsu_slice-place.rst
+route1,rsu_slice,detailed routing (stopped),-40.9,-219.5,-44.5,0,,10766,36150,rsu_slice-cts1.rst
+ci1,rsu_slice,global placement,66.9,0.0,,,,,,rsu_slice-ci.rst
+place4,rsu_slice,detailed placement,93.1,0.0,0.4,,,9967,27980,rsu_slice-cts2.rst
+place1,rsu_top,global placement (failed at scan stitching),,,,,,,,rsu_top-place.rst
+place2,rsu_top,detailed placement (stand-in slice views),-104.7,-38126.4,,,,5285,28752,rsu_top-place.rst
+place3,rsu_top,detailed placement and setup repair (stand-in slice views),0.1,0.0,,,,5290,28695,rsu_top-place.rst
+place4,rsu_top,detailed placement and setup repair (placed slice views),-0.2,-0.2,,,,5296,28826,rsu_top-place.rst
+route2,rsu_slice,detailed routing (stopped in the second pass),4.4,0.0,10.0,0,9478,10313,32472,rsu_slice-cts2.rst rsu_slice-route.rst
