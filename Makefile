@@ -48,3 +48,35 @@ check-slice-floorplan: $(SLICE)/global.odb
 
 early-slice: $(SLICE)/global.odb
 	signoff run signoff/rsu_slice.toml --early $(SLICE)/global.odb -j $(NUM_CORES)
+
+# project tests, reference models and own checks
+include tests/tests.mk
+include scripts/checks.mk
+-include model/model.mk
+
+# sign-off's function checks while working; each run gets its own folder
+SIGNOFF_CI := build/signoff-ci
+
+.PHONY: bench-top bench-slice early-top-synth ci
+bench-top:
+	signoff run signoff/rsu_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/rsu_top-bench
+
+bench-slice:
+	signoff run signoff/rsu_slice.toml --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_CI)/rsu_slice-bench
+
+# the top is synthesised against the placed slice's views and judged early
+# on its netlist
+early-top-synth: views-slice-placed
+	$(MAKE) --no-print-directory synth-top
+	signoff run signoff/rsu_top.toml --early $(TOP)/synth.v -j $(NUM_CORES) --out $(SIGNOFF_CI)/rsu_top-early
+
+# continuous integration: every item above, the slice flow through global
+# placement with its floorplan check and early sign-off, and the top's
+# early sign-off on its synthesised netlist
+ci:
+	$(MAKE) --no-print-directory -j 3 test bench-top ci-slice-all
+
+.PHONY: ci-slice-all
+ci-slice-all:
+	$(MAKE) --no-print-directory ci-slice
+	$(MAKE) --no-print-directory bench-slice early-top-synth
