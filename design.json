@@ -59,7 +59,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=order +seed=1",
+      "+test=schedule",
+      "+test=special",
+      "+test=sizes",
+      "+test=backpressure",
+      "+test=stall_rule",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=reset_min +seed=3",
+      "+test=workload +order=local_first",
+      "+test=workload +order=peer_first",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

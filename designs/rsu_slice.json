@@ -41,6 +41,8 @@
       "rtl/rsu_top.sv",
       "sim/fakeregfile_128x64.sv",
       "sim/fakeram7_256x32.sv",
+      "tb/rsu_fp_pkg.sv",
+      "tb/rsu_tb_pkg.sv",
       "tb/rsu_tb.sv"
     ],
     "inc": [],
@@ -48,7 +50,18 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=order +seed=1",
+      "+test=schedule",
+      "+test=special",
+      "+test=sizes",
+      "+test=backpressure",
+      "+test=stall_rule",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=reset_min +seed=3",
+      "+test=workload +order=local_first",
+      "+test=workload +order=peer_first",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -329,7 +329,7 @@ Both resets are asserted asynchronously and deasserted synchronously inside the 
 
 The SRAM contents (accumulators, staging data and the schedule table) are not cleared by either reset.
 
-While ``rst_core_n`` is asserted and until the core domain leaves reset, ``mwb_ready``, ``rel_valid`` and ``peer_credit`` are low, and the register port gives no acknowledge. Every tile in progress is lost. After the reset the matrix unit and every peer restart with the first tile that was not wholly released, and resend all of its contributions (see the integration notes).
+Every core-domain register has a synchronous reset from a registered copy of the synchronised reset, the same copy that the slices receive, so the whole core domain enters and leaves reset on the same edge. The outputs therefore follow a reset at the second ``clk_core`` rising edge after ``rst_core_n`` asserts. From that edge until the core domain leaves reset, ``mwb_ready``, ``rel_valid`` and ``peer_credit`` are low, and the register port gives no acknowledge. A transfer at the first two edges is lost with the tile in progress. Every tile in progress is lost. After the reset the matrix unit and every peer restart with the first tile that was not wholly released, and resend all of its contributions (see the integration notes).
 
 A register access waiting when ``rst_core_n`` asserts, or raised during it, is carried out after the core reset ends and is then acknowledged. An access whose acknowledge the core had already given can be carried out a second time after the reset. Because the reset has cleared the registers first, the result is that of one access.
 

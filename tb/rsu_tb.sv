@@ -1,0 +1,1678 @@
+`timescale 1ns/1ps
+
+module rsu_tb;
+
+  import rsu_fp_pkg::*;
+  import rsu_tb_pkg::*;
+
+  // cycles after which the bench takes a slot, a step or a quiet port as settled
+  localparam int SLOT_MARGIN = 8;
+  localparam int STEP_MARGIN = 4;
+  localparam int QUIET_MARGIN = 32;
+  localparam int MAX_ERRORS = 20;
+
+  function automatic real real_plusarg(string name, real fallback);
+    real value;
+    if ($value$plusargs({name, "=%f"}, value)) return value;
+    return fallback;
+  endfunction
+
+  // clocks
+  real core_period_ns = real_plusarg("period_ns", 1.0);
+  real reg_period_ns = 4.0;
+  real reg_phase_ns = 1.37;
+
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+
+  longint core_rises = 0;
+  longint reg_rises = 0;
+
+  initial begin
+    forever begin
+      #(core_period_ns / 2.0);
+      clk_core = ~clk_core;
+      if (clk_core) core_rises++;
+    end
+  end
+
+  initial begin
+    #(reg_phase_ns);
+    forever begin
+      #(reg_period_ns / 2.0);
+      clk_reg = ~clk_reg;
+      if (clk_reg) reg_rises++;
+    end
+  end
+
+  // the simulator must not lose a clock edge; a run that did is not a result
+  function automatic bit clocks_intact();
+    longint core_expected;
+    longint reg_expected;
+    core_expected = longint'($floor(($realtime / core_period_ns) + 0.5));
+    reg_expected = longint'($floor((($realtime - reg_phase_ns) / reg_period_ns)));
+    if (core_rises < core_expected - 1 || core_rises > core_expected + 1 ||
+        reg_rises < reg_expected - 1 || reg_rises > reg_expected + 1) begin
+      $display("ERROR: %0d core and %0d register clock edges by %0.1f ns, expected %0d and %0d",
+               core_rises, reg_rises, $realtime, core_expected, reg_expected);
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // ports
+  logic         mwb_valid = 1'b0;
+  logic         mwb_ready;
+  logic [511:0] mwb_data = '0;
+  logic [3:0]   mwb_slot = '0;
+  logic [5:0]   mwb_row = '0;
+  logic         peer_valid = 1'b0;
+  logic [255:0] peer_data = '0;
+  logic [3:0]   peer_slot = '0;
+  logic [5:0]   peer_row = '0;
+  logic [3:0]   peer_src = '0;
+  logic         peer_credit;
+  logic         rel_valid;
+  logic         rel_ready = 1'b0;
+  logic [255:0] rel_data;
+  logic [3:0]   rel_slot;
+  logic [5:0]   rel_row;
+  logic         rel_last;
+  logic         reg_req = 1'b0;
+  logic         reg_we = 1'b0;
+  logic [15:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  rsu_top dut (
+    .clk_core    (clk_core),
+    .clk_reg     (clk_reg),
+    .rst_core_n  (rst_core_n),
+    .rst_reg_n   (rst_reg_n),
+    .mwb_valid   (mwb_valid),
+    .mwb_ready   (mwb_ready),
+    .mwb_data    (mwb_data),
+    .mwb_slot    (mwb_slot),
+    .mwb_row     (mwb_row),
+    .peer_valid  (peer_valid),
+    .peer_data   (peer_data),
+    .peer_slot   (peer_slot),
+    .peer_row    (peer_row),
+    .peer_src    (peer_src),
+    .peer_credit (peer_credit),
+    .rel_valid   (rel_valid),
+    .rel_ready   (rel_ready),
+    .rel_data    (rel_data),
+    .rel_slot    (rel_slot),
+    .rel_row     (rel_row),
+    .rel_last    (rel_last),
+    .reg_req     (reg_req),
+    .reg_we      (reg_we),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .scan_en     (1'b0),
+    .scan_mode   (1'b0),
+    .scan_in     ({SCAN_CHAINS{1'b0}}),
+    .scan_out    (scan_out)
+  );
+
+  // run selection
+  string test_name;
+  int seed;
+  string peer_order;
+  rsu_random random;
+
+  bit trace = $test$plusargs("trace");
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "order";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("order=%s", peer_order)) peer_order = "local_first";
+  end
+
+  // errors
+  int errors = 0;
+  bit finished = 0;
+
+  function automatic void dump_state();
+    rsu_tile tile;
+    string line;
+    $display("state at cycle %0d: %0d credits, %0d peer beats outstanding, %0d early contributions, writeback queue %0d",
+             cycle, credits, outstanding_tile.size(), early_count(), mwb_queue.size());
+    foreach (active[index]) begin
+      tile = active[index];
+      if (tile.done) continue;
+      line = $sformatf("  %s: released %0d;", tile.describe(), tile.release_count);
+      for (int step = 0; step < tile.steps; step++) begin
+        line = {line, $sformatf(" [sent %0d left %0d%s done %0d]", tile.sent[step], tile.left_ingress[step],
+                                tile.early[step] ? " early" : "", tile.done_at[step])};
+      end
+      $display("%s", line);
+    end
+  endfunction
+
+  function automatic void fail_now(string reason);
+    $display("ERROR at %0.1f ns: %s", $realtime, reason);
+    dump_state();
+    $display("BENCH FAIL");
+    finished = 1;
+    $finish;
+  endfunction
+
+  function automatic void error(string message);
+    errors++;
+    $display("ERROR at %0.1f ns: %s", $realtime, message);
+    if (errors >= MAX_ERRORS) fail_now("too many errors");
+  endfunction
+
+  // traffic model
+  rsu_tile tiles[$];
+  rsu_tile active[$];
+  rsu_tile slot_tiles[SLOTS][$];
+  rsu_tile local_order[$];
+  rsu_tile mwb_queue[$];
+  int next_tile_id = 0;
+  int generators = 0;
+
+  // traffic knobs, set by each test
+  int mwb_gap_pct = 0;
+  int peer_gap_pct = 0;
+  int rel_ready_pct = 100;
+  int early_pct = 50;
+  bit rel_block = 0;
+  bit peer_oldest_first = 0;
+  bit send_unscheduled = 0;
+  bit stall_expected = 0;
+  bit traffic_on = 1;
+
+  // time and knowledge
+  longint cycle = 0;
+  longint quiet_cycles = 0;
+  longint last_progress = 0;
+  longint slot_sched_at[SLOTS];
+  bit enabled = 0;
+
+  // peer link state
+  int credits = 0;
+  int initial_credits_left = 0;
+  longint first_credit_edge = -1;
+  longint last_initial_edge = -1;
+  rsu_tile outstanding_tile[$];
+  int outstanding_step[$];
+  bit outstanding_in_turn[$];
+  longint outstanding_cycle[$];
+  int rogue_slot[$];
+  int rogue_row[$];
+  int rogue_src[$];
+  int credit_returns = 0;
+  int peer_beats_sent = 0;
+
+  // writeback driver state
+  bit mwb_transfer_next = 0;
+  rsu_tile mwb_tile = null;
+  int mwb_transfers = 0;
+
+  // port statistics for the workload
+  longint stat_mwb_refused = 0;
+  longint stat_mwb_idle = 0;
+  longint stat_peer_no_credit = 0;
+  longint stat_peer_nothing = 0;
+  longint stat_rel_idle = 0;
+  longint stat_credit_loop = 0;
+  longint stat_credit_count = 0;
+
+  // release monitor state
+  bit rel_stalled = 0;
+  logic [255:0] rel_held_data;
+  logic [3:0] rel_held_slot;
+  logic [5:0] rel_held_row;
+  logic rel_held_last;
+  longint release_beats = 0;
+  longint release_mark_cycle[2];
+  longint release_mark_beats[2];
+
+  // reset bookkeeping
+  int core_edges_in_reset = 0;
+  int core_edges_since_release = 0;
+  int reg_edges_in_core_reset = 0;
+  int reg_edges_in_reg_reset = 0;
+  int core_resets = 0;
+  int reg_resets = 0;
+
+  // tile creation
+
+  function automatic rsu_tile add_tile(int slot, int steps, bit [63:0] code, data_kind_t kind);
+    rsu_tile tile;
+    int sources[MAX_STEPS];
+    for (int step = 0; step < MAX_STEPS; step++) sources[step] = int'(code[4*step +: 4]);
+    tile = new(next_tile_id, slot, steps, sources);
+    next_tile_id++;
+    fill_tile(tile, random, kind);
+    tile.restart_traffic(random);
+    tiles.push_back(tile);
+    active.push_back(tile);
+    slot_tiles[slot].push_back(tile);
+    if (tile.local_step >= 0) begin
+      local_order.push_back(tile);
+      mwb_queue.push_back(tile);
+    end
+    return tile;
+  endfunction
+
+  function automatic int tiles_open();
+    int count = 0;
+    foreach (active[index]) if (!active[index].done) count++;
+    return count;
+  endfunction
+
+  function automatic void prune_active();
+    rsu_tile kept[$];
+    foreach (active[index]) if (!active[index].done) kept.push_back(active[index]);
+    active = kept;
+  endfunction
+
+  // knowledge of turns, from what is seen at the ports
+
+  function automatic bit slot_ready(rsu_tile tile);
+    rsu_tile other;
+    longint free_at = -1000;
+    for (int index = 0; index < slot_tiles[tile.slot].size(); index++) begin
+      other = slot_tiles[tile.slot][index];
+      if (other == tile) break;
+      if (!other.done) return 0;
+      free_at = other.done_cycle;
+    end
+    if (cycle < free_at + SLOT_MARGIN) return 0;
+    if (send_unscheduled) return 1;
+    return slot_sched_at[tile.slot] >= 0 && cycle >= slot_sched_at[tile.slot] + SLOT_MARGIN;
+  endfunction
+
+  function automatic bit known_current(rsu_tile tile, int step);
+    if (!slot_ready(tile)) return 0;
+    if (step == 0) return 1;
+    return tile.done_at[step - 1] >= 0 && cycle >= tile.done_at[step - 1] + STEP_MARGIN;
+  endfunction
+
+  function automatic void mark_done(rsu_tile tile, int step);
+    for (int earlier = 0; earlier <= step; earlier++) begin
+      if (tile.done_at[earlier] < 0) tile.done_at[earlier] = cycle;
+    end
+  endfunction
+
+  function automatic void update_knowledge();
+    rsu_tile tile;
+    int step;
+    foreach (active[index]) begin
+      tile = active[index];
+      if (tile.done) continue;
+      step = tile.local_step;
+      if (step < 0 || tile.done_at[step] >= 0) continue;
+
+      // a third writeback transfer means the first beat of the step left the ingress
+      if (tile.sent[step] >= 3 && step > 0) mark_done(tile, step - 1);
+
+      // all beats in and the port quiet for a while
+      if (tile.sent[step] == BEATS && known_current(tile, step)) begin
+        if (tile.quiet_mark[step] < 0) tile.quiet_mark[step] = quiet_cycles;
+        else if (quiet_cycles - tile.quiet_mark[step] >= QUIET_MARGIN) mark_done(tile, step);
+      end
+    end
+  endfunction
+
+  function automatic int early_count();
+    int count = 0;
+    foreach (active[index]) begin
+      if (active[index].done) continue;
+      for (int step = 0; step < active[index].steps; step++) begin
+        if (active[index].early[step] && active[index].done_at[step] < 0) count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic bit drainable(rsu_tile tile, int step);
+    return step == tile.steps - 1 || tile.source[step + 1] == 0;
+  endfunction
+
+  // a peer sends its contributions to one slot in tile order
+  function automatic bit source_free(rsu_tile tile, int step);
+    rsu_tile other;
+    for (int index = 0; index < slot_tiles[tile.slot].size(); index++) begin
+      other = slot_tiles[tile.slot][index];
+      if (other == tile) return 1;
+      if (other.done) continue;
+      for (int earlier = 0; earlier < other.steps; earlier++) begin
+        if (other.source[earlier] == tile.source[step] && other.sent[earlier] != BEATS) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // next peer beat
+
+  rsu_tile pick_tile;
+  int pick_step;
+  bit pick_in_turn;
+
+  function automatic bit pick_peer_beat();
+    rsu_tile tile;
+    rsu_tile candidate_tile[$];
+    int candidate_step[$];
+    bit candidate_in_turn[$];
+    bit in_turn;
+    bit allow_early;
+    int choice;
+    int budget;
+
+    budget = early_count();
+    allow_early = early_pct > 0 && random.chance(early_pct);
+    foreach (active[index]) begin
+      tile = active[index];
+      if (tile.done) continue;
+      for (int step = 0; step < tile.steps; step++) begin
+        if (tile.source[step] == 0) continue;
+        if (tile.sent[step] >= BEATS || tile.sent[step] >= tile.send_limit[step]) continue;
+        if (!source_free(tile, step)) continue;
+        in_turn = known_current(tile, step);
+        if (!in_turn) begin
+          if (!tile.force_early[step]) begin
+            if (!allow_early || !tile.early_ok) continue;
+            if (!send_unscheduled && slot_sched_at[tile.slot] < 0) continue;
+            if (!drainable(tile, step)) continue;
+            if (!tile.early[step] && budget >= 2) continue;
+          end
+        end
+        candidate_tile.push_back(tile);
+        candidate_step.push_back(step);
+        candidate_in_turn.push_back(in_turn);
+        if (peer_oldest_first) break;
+      end
+      if (peer_oldest_first && candidate_tile.size() > 0) break;
+    end
+    if (candidate_tile.size() == 0) return 0;
+    choice = peer_oldest_first ? 0 : random.below(candidate_tile.size());
+    pick_tile = candidate_tile[choice];
+    pick_step = candidate_step[choice];
+    pick_in_turn = candidate_in_turn[choice];
+    return 1;
+  endfunction
+
+  // core reset seen by the matrix unit and the link receive block
+
+  function automatic void model_core_reset();
+    mwb_valid = 1'b0;
+    peer_valid = 1'b0;
+    mwb_transfer_next = 0;
+    mwb_tile = null;
+    credits = 0;
+    initial_credits_left = PEER_CREDITS;
+    first_credit_edge = -1;
+    last_initial_edge = -1;
+    outstanding_tile.delete();
+    outstanding_step.delete();
+    outstanding_in_turn.delete();
+    outstanding_cycle.delete();
+    rogue_slot.delete();
+    rogue_row.delete();
+    rogue_src.delete();
+    rel_stalled = 0;
+    enabled = 0;
+    for (int slot = 0; slot < SLOTS; slot++) slot_sched_at[slot] = -1;
+    prune_active();
+    foreach (active[index]) active[index].restart_traffic(random);
+    mwb_queue.delete();
+    foreach (local_order[index]) if (!local_order[index].done) mwb_queue.push_back(local_order[index]);
+  endfunction
+
+  // the senders drop out at once, while a release beat taken on the first edge of the reset still counts
+  bit core_reset_pending = 0;
+
+  always @(negedge rst_core_n) begin
+    core_resets++;
+    mwb_valid = 1'b0;
+    peer_valid = 1'b0;
+    mwb_transfer_next = 0;
+    core_reset_pending = 1;
+  end
+
+  always @(negedge rst_reg_n) begin
+    reg_resets++;
+    reg_req = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_edges_in_reset++;
+      core_edges_since_release = 0;
+    end else begin
+      core_edges_in_reset = 0;
+      core_edges_since_release++;
+    end
+  end
+
+  // release checks
+
+  function automatic rsu_tile releasing_tile(int slot);
+    foreach (slot_tiles[slot][index]) begin
+      if (!slot_tiles[slot][index].done) return slot_tiles[slot][index];
+    end
+    return null;
+  endfunction
+
+  function automatic void check_release_beat();
+    rsu_tile tile;
+    int row;
+    int misses;
+    bit [15:0] got;
+    tile = releasing_tile(int'(rel_slot));
+    row = int'(rel_row);
+    if (trace) $display("%0d release slot %0d row %0d: %s", cycle, rel_slot, rel_row, tile == null ? "no tile" : tile.describe());
+    if (tile == null) begin
+      error($sformatf("release of slot %0d row %0d with no tile in that slot", rel_slot, rel_row));
+      return;
+    end
+    for (int step = 0; step < tile.steps; step++) begin
+      if (!tile.row_sent[step][row]) begin
+        error($sformatf("%s released row %0d before step %0d sent it", tile.describe(), row, step));
+        break;
+      end
+    end
+    if (tile.released[row]) begin
+      error($sformatf("%s row %0d released twice", tile.describe(), row));
+      return;
+    end
+    misses = 0;
+    for (int element = 0; element < ELEMENTS; element++) begin
+      got = rel_data[16*element +: 16];
+      if (got != tile.expected[row][element]) begin
+        misses++;
+        if (misses <= 3) begin
+          error($sformatf("%s row %0d element %0d: got %04h, expected %04h", tile.describe(), row,
+                          element, got, tile.expected[row][element]));
+        end
+      end
+    end
+    tile.released[row] = 1;
+    tile.release_count++;
+    if (rel_last != (tile.release_count == BEATS)) begin
+      error($sformatf("%s beat %0d of the release has rel_last %0b", tile.describe(), tile.release_count, rel_last));
+    end
+    release_beats++;
+    if (tile.release_count == BEATS) begin
+      tile.done = 1;
+      tile.done_cycle = cycle;
+      mark_done(tile, tile.steps - 1);
+    end
+  endfunction
+
+  // per-cycle driver and monitor of the core side
+
+  always @(negedge clk_core) begin
+    bit in_reset;
+    rsu_tile tile;
+    int beat;
+    int step;
+
+    cycle++;
+    in_reset = !rst_core_n;
+
+    // outputs while the core is in reset
+    if (in_reset && core_edges_in_reset >= 2) begin
+      if (mwb_ready !== 1'b0) error("mwb_ready high during core reset");
+      if (rel_valid !== 1'b0) error("rel_valid high during core reset");
+      if (peer_credit !== 1'b0) error("peer_credit high during core reset");
+    end
+
+    if (in_reset) begin
+      mwb_valid = 1'b0;
+      peer_valid = 1'b0;
+      if (core_edges_in_reset == 0 && rel_valid === 1'b1 && rel_ready === 1'b1) check_release_beat();
+      if (core_edges_in_reset >= 1 && core_reset_pending) begin
+        core_reset_pending = 0;
+        model_core_reset();
+      end
+    end else begin
+
+      // credits
+      if (initial_credits_left > 0) begin
+        if (peer_credit === 1'b1) begin
+          if (core_edges_since_release <= CREDIT_START) begin
+            error($sformatf("initial credit in cycle %0d after core reset", core_edges_since_release));
+          end
+          if (first_credit_edge < 0) begin
+            first_credit_edge = core_edges_since_release;
+          end else if (core_edges_since_release != last_initial_edge + 1) begin
+            error("initial credits not on consecutive cycles");
+          end
+          last_initial_edge = core_edges_since_release;
+          initial_credits_left--;
+          credits++;
+          last_progress = cycle;
+        end else if (first_credit_edge < 0 && core_edges_since_release >= CREDIT_START + 2) begin
+          error($sformatf("no initial credit by cycle %0d after core reset", CREDIT_START + 2));
+          first_credit_edge = core_edges_since_release;
+        end else if (first_credit_edge >= 0 && core_edges_since_release > last_initial_edge + 1) begin
+          error("initial credits not on consecutive cycles");
+          last_initial_edge = core_edges_since_release;
+        end
+      end else if (peer_credit === 1'b1) begin
+        credits++;
+        credit_returns++;
+        last_progress = cycle;
+        if (outstanding_tile.size() == 0) begin
+          error("credit returned with no peer beat outstanding");
+        end else begin
+          tile = outstanding_tile.pop_front();
+          step = outstanding_step.pop_front();
+          if (tile != null) begin
+            tile.left_ingress[step]++;
+            if (tile.left_ingress[step] == BEATS && outstanding_in_turn[0]) mark_done(tile, step);
+          end
+          void'(outstanding_in_turn.pop_front());
+          stat_credit_loop += cycle - outstanding_cycle.pop_front();
+          stat_credit_count++;
+        end
+      end
+      if (credits > PEER_CREDITS) begin
+        error($sformatf("%0d credits held, more than %0d", credits, PEER_CREDITS));
+        credits = PEER_CREDITS;
+      end
+
+      // writeback transfer at the edge just passed
+      if (mwb_transfer_next) begin
+        if (trace) $display("%0d writeback %s row %0d", cycle, mwb_tile.describe(), mwb_row);
+        mwb_tile.row_sent[mwb_tile.local_step][mwb_row] = 1;
+        mwb_tile.sent[mwb_tile.local_step]++;
+        mwb_transfers++;
+        last_progress = cycle;
+        if (mwb_tile.sent[mwb_tile.local_step] == BEATS) void'(mwb_queue.pop_front());
+        mwb_tile = null;
+        mwb_valid = 1'b0;
+      end
+
+      if (enabled && !(rel_valid === 1'b1 && rel_ready === 1'b0)) quiet_cycles++;
+      update_knowledge();
+
+      // release hold check and ready for the coming edge
+      if (rel_stalled) begin
+        if (rel_valid !== 1'b1) error("rel_valid withdrawn without a transfer");
+        else if (rel_data !== rel_held_data || rel_slot !== rel_held_slot || rel_row !== rel_held_row ||
+                 rel_last !== rel_held_last) error("rel outputs changed while rel_ready was low");
+      end
+      rel_ready = !rel_block && random.chance(rel_ready_pct);
+      rel_stalled = 0;
+      if (rel_valid === 1'b1) begin
+        if (rel_ready) begin
+          check_release_beat();
+          last_progress = cycle;
+        end else begin
+          rel_stalled = 1;
+          rel_held_data = rel_data;
+          rel_held_slot = rel_slot;
+          rel_held_row = rel_row;
+          rel_held_last = rel_last;
+        end
+      end else if (rel_valid !== 1'b0) begin
+        error("rel_valid unknown");
+      end
+
+      // writeback beat, held until taken
+      if (!mwb_valid && traffic_on && mwb_queue.size() > 0 && !random.chance(mwb_gap_pct)) begin
+        tile = mwb_queue[0];
+        step = tile.local_step;
+        if (tile.sent[step] < tile.send_limit[step]) begin
+          beat = tile.order[step][tile.sent[step]];
+          for (int element = 0; element < ELEMENTS; element++) begin
+            mwb_data[32*element +: 32] = tile.value(step, beat, element);
+          end
+          mwb_slot = 4'(tile.slot);
+          mwb_row = 6'(beat);
+          mwb_valid = 1'b1;
+          mwb_tile = tile;
+        end
+      end
+      mwb_transfer_next = mwb_valid && (mwb_ready === 1'b1);
+      if (mwb_valid && mwb_ready !== 1'b1) stat_mwb_refused++;
+      if (!mwb_valid && mwb_queue.size() > 0) stat_mwb_idle++;
+
+      // peer beat, one credit each
+      peer_valid = 1'b0;
+      if (credits > 0 && traffic_on && !random.chance(peer_gap_pct)) begin
+        if (rogue_slot.size() > 0) begin
+          peer_slot = 4'(rogue_slot.pop_front());
+          peer_row = 6'(rogue_row.pop_front());
+          peer_src = 4'(rogue_src.pop_front());
+          peer_data = {8{32'h3F80_3F80}};
+          peer_valid = 1'b1;
+          outstanding_tile.push_back(null);
+          outstanding_step.push_back(0);
+          outstanding_in_turn.push_back(0);
+          outstanding_cycle.push_back(cycle);
+        end else if (pick_peer_beat()) begin
+          tile = pick_tile;
+          step = pick_step;
+          beat = tile.order[step][tile.sent[step]];
+          for (int element = 0; element < ELEMENTS; element++) begin
+            peer_data[16*element +: 16] = 16'(tile.value(step, beat, element) >> 16);
+          end
+          peer_slot = 4'(tile.slot);
+          peer_row = 6'(beat);
+          peer_src = 4'(tile.source[step]);
+          peer_valid = 1'b1;
+          if (!pick_in_turn) tile.early[step] = 1;
+          tile.row_sent[step][beat] = 1;
+          tile.sent[step]++;
+          outstanding_tile.push_back(tile);
+          outstanding_step.push_back(step);
+          outstanding_in_turn.push_back(pick_in_turn);
+          outstanding_cycle.push_back(cycle);
+        end
+        if (!peer_valid) stat_peer_nothing++;
+        if (peer_valid) begin
+          credits--;
+          peer_beats_sent++;
+          last_progress = cycle;
+        end
+      end
+
+      if (credits == 0) stat_peer_no_credit++;
+      if (rel_valid !== 1'b1) stat_rel_idle++;
+
+      // progress watchdog
+      if (!stall_expected && tiles_open() > 0 && cycle - last_progress > 20000) begin
+        fail_now("no traffic moved for 20000 cycles");
+      end
+    end
+  end
+
+  // register port monitor, sampled on the rising edge where the bench changes nothing
+
+  logic reg_ack_seen = 1'b0;
+  logic reg_req_seen = 1'b0;
+
+  // an acknowledge that the core gave before its reset can still rise on the third
+  // register clock edge of the reset, after the two synchroniser stages
+  always @(posedge clk_reg) begin
+    if (reg_ack === 1'b1 && reg_ack_seen === 1'b0) begin
+      if (!reg_req_seen && rst_reg_n) error("reg_ack rose with no request");
+      if (reg_edges_in_core_reset > 3) begin
+        error($sformatf("reg_ack rose on register clock edge %0d of a core reset", reg_edges_in_core_reset));
+      end
+    end
+    if (reg_edges_in_reg_reset >= 1 && reg_ack !== 1'b0) error("reg_ack high during register reset");
+    reg_ack_seen = reg_ack;
+    reg_req_seen = reg_req;
+    reg_edges_in_core_reset = rst_core_n ? 0 : reg_edges_in_core_reset + 1;
+    reg_edges_in_reg_reset = rst_reg_n ? 0 : reg_edges_in_reg_reset + 1;
+  end
+
+  // register access on clk_reg, abandoned when rst_reg_n asserts
+  bit reg_busy = 0;
+  longint reg_request_cycle;
+  longint reg_ack_cycle;
+
+  task automatic reg_access(input bit write, input bit [15:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit completed, input bit immediate = 0);
+    int resets_at_start;
+    rdata = '0;
+    completed = 0;
+    if (!immediate) begin
+      @(negedge clk_reg);
+      while (!rst_reg_n || reg_ack !== 1'b0) @(negedge clk_reg);
+    end
+    resets_at_start = reg_resets;
+    reg_busy = 1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    reg_request_cycle = cycle;
+    forever begin
+      @(negedge clk_reg);
+      if (reg_resets != resets_at_start) begin
+        reg_busy = 0;
+        return;
+      end
+      if (reg_ack === 1'b1) break;
+    end
+    reg_ack_cycle = cycle;
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    completed = 1;
+    forever begin
+      @(negedge clk_reg);
+      if (reg_resets != resets_at_start) break;
+      if (reg_ack === 1'b0) break;
+    end
+    reg_busy = 0;
+  endtask
+
+  task automatic reg_write(input bit [15:0] address, input bit [31:0] wdata, input bit immediate = 0);
+    bit [31:0] unused;
+    bit completed;
+    reg_access(1'b1, address, wdata, unused, completed, immediate);
+    if (!completed) error($sformatf("write of %04h not acknowledged", address));
+  endtask
+
+  task automatic reg_read(input bit [15:0] address, output bit [31:0] rdata, input bit immediate = 0);
+    bit completed;
+    reg_access(1'b0, address, '0, rdata, completed, immediate);
+    if (!completed) error($sformatf("read of %04h not acknowledged", address));
+  endtask
+
+  task automatic reg_expect(input bit [15:0] address, input bit [31:0] expected, input string what);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) error($sformatf("%s: %04h reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  // schedule table
+
+  bit [31:0] table_word[SLOTS][4];
+  bit table_written[SLOTS][4];
+
+  task automatic program_slot(input int slot, input int steps, input bit [63:0] code, input bit no_last = 0);
+    bit [7:0] entry;
+    bit [31:0] word;
+    int words;
+    words = no_last ? 4 : (steps + 3) / 4;
+    for (int index = 0; index < words; index++) begin
+      for (int byte_index = 0; byte_index < 4; byte_index++) begin
+        int step = 4 * index + byte_index;
+        entry[7:5] = 3'(random.next32());
+        if (step < steps) begin
+          entry[3:0] = code[4*step +: 4];
+          entry[4] = !no_last && step == steps - 1;
+        end else begin
+          // past the last step, whatever is stored must not matter
+          entry[4:0] = 5'(random.next32());
+        end
+        word[8*byte_index +: 8] = entry;
+      end
+      reg_write(REG_SCHED_NEXT + 16'(16 * slot + 4 * index), word);
+      table_word[slot][index] = word;
+      table_written[slot][index] = 1;
+    end
+  endtask
+
+  task automatic check_table();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int index = 0; index < 4; index++) begin
+        if (table_written[slot][index]) begin
+          reg_expect(REG_SCHED_NEXT + 16'(16 * slot + 4 * index), table_word[slot][index], "schedule table");
+        end
+      end
+    end
+  endtask
+
+  task automatic commit(input bit [15:0] slots);
+    reg_write(REG_SCHED_COMMIT, {16'h0, slots});
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slots[slot] && slot_sched_at[slot] < 0) slot_sched_at[slot] = cycle;
+    end
+  endtask
+
+  task automatic set_enable(input bit on);
+    reg_write(REG_CTRL, {31'h0, on});
+    enabled = on;
+  endtask
+
+  task automatic check_reset_registers();
+    reg_expect(REG_CTRL, 32'h0, "CTRL after reset");
+    reg_expect(REG_STATUS, 32'h0, "STATUS after reset");
+    reg_expect(REG_STALL_LIMIT, STALL_LIMIT_RESET, "STALL_LIMIT after reset");
+    reg_expect(REG_SCHED_COMMIT, 32'h0, "SCHED_COMMIT after reset");
+    reg_expect(REG_SLOT_BUSY, 32'h0, "SLOT_BUSY after reset");
+    reg_expect(REG_SLOT_SCHEDULED, 32'h0, "SLOT_SCHEDULED after reset");
+  endtask
+
+  // resets
+
+  task automatic wait_core_cycles(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  // a point inside the cycle that is on no clock edge
+  task automatic random_phase();
+    #((0.05 + 0.01 * real'(random.below(40))) * core_period_ns);
+  endtask
+
+  task automatic power_on(input real length_ns);
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    #(length_ns);
+    random_phase();
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    wait_core_cycles(4);
+  endtask
+
+  task automatic pulse_core_reset(input real length_ns);
+    rst_core_n = 1'b0;
+    #(length_ns);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_reg_reset(input real length_ns);
+    rst_reg_n = 1'b0;
+    #(length_ns);
+    rst_reg_n = 1'b1;
+  endtask
+
+  // register set-up after a core reset, the first access in the first cycle
+  bit [15:0] used_slots = '0;
+  bit [31:0] stall_limit = STALL_LIMIT_RESET;
+
+  task automatic restore_after_core_reset(input bit first_access_now);
+    bit [31:0] value;
+    reg_read(REG_CTRL, value, first_access_now);
+    if (value !== 32'h0) error($sformatf("CTRL reads %08h after core reset", value));
+    if (stall_limit != STALL_LIMIT_RESET) reg_write(REG_STALL_LIMIT, stall_limit);
+    commit(used_slots);
+    set_enable(1);
+  endtask
+
+  // finish
+
+  task automatic wait_all_done();
+    while (generators > 0 || tiles_open() > 0) wait_core_cycles(16);
+    prune_active();
+  endtask
+
+  task automatic finish_test();
+    wait_all_done();
+    wait_core_cycles(200);
+    if (rel_valid !== 1'b0) error("release beat left over at the end");
+    if (credits != PEER_CREDITS) error($sformatf("%0d credits at the end, expected %0d", credits, PEER_CREDITS));
+    if (outstanding_tile.size() != 0) error("peer beats still outstanding at the end");
+    if (!clocks_intact()) errors++;
+    $display("%s: %0d tiles, %0d release beats, %0d writeback and %0d peer beats, %0d core resets, %0d cycles",
+             test_name, tiles.size(), release_beats, mwb_transfers, peer_beats_sent, core_resets, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    finished = 1;
+    $finish;
+  endtask
+
+  // schedules and tiles
+
+  bit [63:0] slot_code[SLOTS];
+  int slot_steps[SLOTS];
+
+  function automatic bit [63:0] random_code(int steps, bit with_local);
+    int pool[$];
+    int local_position;
+    int pick;
+    bit [63:0] code = '0;
+    for (int source = 1; source < SLOTS; source++) pool.push_back(source);
+    local_position = with_local ? random.below(steps) : -1;
+    for (int step = 0; step < steps; step++) begin
+      if (step == local_position) continue;
+      pick = random.below(pool.size());
+      code[4*step +: 4] = 4'(pool[pick]);
+      pool.delete(pick);
+    end
+    return code;
+  endfunction
+
+  task automatic program_and_record(input int slot, input int steps, input bit [63:0] code, input bit no_last = 0);
+    program_slot(slot, steps, code, no_last);
+    slot_code[slot] = code;
+    slot_steps[slot] = steps;
+  endtask
+
+  // random schedules of two to four steps on a range of slots
+  task automatic program_random_slots(input int count, input int min_steps, input int max_steps, input int local_pct);
+    for (int slot = 0; slot < count; slot++) begin
+      int steps = random.range(min_steps, max_steps);
+      program_and_record(slot, steps, random_code(steps, random.chance(local_pct)));
+    end
+  endtask
+
+  // a source pair that the two orders put the other way round gets +2^k and -2^k
+  function automatic void order_sensitive(rsu_tile tile, bit [63:0] alt_code);
+    int alt_step[MAX_STEPS];
+    int plus_step = -1;
+    int minus_step = -1;
+    int differ = 0;
+    int exponent;
+    bit [31:0] value;
+    bit [31:0] sum;
+    for (int step = 0; step < tile.steps; step++) begin
+      for (int other = 0; other < tile.steps; other++) begin
+        if (tile.source[other] == int'(alt_code[4*step +: 4])) alt_step[step] = other;
+      end
+      if (plus_step < 0 && alt_step[step] != step) begin
+        plus_step = step;
+        minus_step = alt_step[step];
+      end
+    end
+    for (int beat = 0; beat < BEATS; beat++) begin
+      for (int element = 0; element < ELEMENTS; element++) begin
+        exponent = random.range(17, 24);
+        for (int step = 0; step < tile.steps; step++) begin
+          if (step == plus_step) value = {1'b0, 8'(127 + exponent), 23'h0};
+          else if (step == minus_step) value = {1'b1, 8'(127 + exponent), 23'h0};
+          else if (tile.source[step] == 0) value = {1'b0, 8'd127, 23'(random.next32())};
+          else value = {1'b0, 8'(random.range(120, 126)), 7'(random.next32()), 16'h0};
+          tile.data[tile.index(step, beat, element)] = value;
+        end
+      end
+    end
+    tile.compute_expected();
+    for (int beat = 0; beat < BEATS; beat++) begin
+      for (int element = 0; element < ELEMENTS; element++) begin
+        sum = FP32_NEG_ZERO;
+        for (int step = 0; step < tile.steps; step++) sum = fp32_add(sum, tile.value(alt_step[step], beat, element));
+        if (fp32_to_bf16(sum) != tile.expected[beat][element]) differ++;
+      end
+    end
+    if (differ < BEATS * ELEMENTS / 4) begin
+      fail_now($sformatf("%s: only %0d sums tell the two orders apart", tile.describe(), differ));
+    end
+  endfunction
+
+  // keeps a number of tiles open on the programmed slots
+  task automatic generate_tiles(input int total, input int open_limit, input int slot_count, input data_kind_t kind);
+    int slot;
+    generators++;
+    for (int created = 0; created < total; ) begin
+      if (tiles_open() < open_limit) begin
+        slot = random.below(slot_count);
+        void'(add_tile(slot, slot_steps[slot], slot_code[slot], kind));
+        created++;
+      end
+      wait_core_cycles(8);
+    end
+    generators--;
+  endtask
+
+  task automatic wait_tile(input rsu_tile tile);
+    while (!tile.done) wait_core_cycles(4);
+  endtask
+
+  task automatic wait_sent(input rsu_tile tile, input int step, input int count);
+    while (tile.sent[step] < count) wait_core_cycles(1);
+  endtask
+
+  task automatic wait_left(input rsu_tile tile, input int step, input int count);
+    while (tile.left_ingress[step] < count) wait_core_cycles(1);
+  endtask
+
+  task automatic standard_start(input bit check_registers);
+    power_on(40.0);
+    if (check_registers) check_reset_registers();
+  endtask
+
+  task automatic commit_programmed(input int count);
+    bit [15:0] slots = '0;
+    for (int slot = 0; slot < count; slot++) slots[slot] = 1'b1;
+    commit(slots);
+    used_slots = used_slots | slots;
+  endtask
+
+  task automatic poll_peer_stall(input longint since, input int limit);
+    bit [31:0] value;
+    longint seen;
+    forever begin
+      reg_read(REG_STATUS, value);
+      if (value[0]) break;
+      if (cycle - since > 4 * limit + 2000) begin
+        error("PEER_STALL never set");
+        return;
+      end
+    end
+    seen = reg_ack_cycle - since;
+    $display("stall_rule: PEER_STALL read set %0d cycles after the blocked beat was sent (limit %0d)", seen, limit);
+    if (seen < limit) error($sformatf("PEER_STALL set after %0d cycles, before STALL_LIMIT %0d", seen, limit));
+    if (seen > limit + 150) error($sformatf("PEER_STALL set only after %0d cycles, STALL_LIMIT %0d", seen, limit));
+  endtask
+
+  // runs
+
+  task automatic test_order();
+    standard_start(1);
+    program_random_slots(12, 2, 4, 85);
+    commit_programmed(12);
+    set_enable(1);
+    mwb_gap_pct = 10;
+    peer_gap_pct = 10;
+    rel_ready_pct = 85;
+    early_pct = 60;
+    for (int index = 0; index < 28; index++) begin
+      int slot = random.below(12);
+      void'(add_tile(slot, slot_steps[slot], slot_code[slot], DATA_RANDOM));
+    end
+    finish_test();
+  endtask
+
+  task automatic test_schedule();
+    rsu_tile first;
+    rsu_tile second;
+    rsu_tile tile;
+    int transfers;
+    int returns;
+    bit [31:0] value;
+
+    standard_start(1);
+
+    // bring-up with ENABLE set before the table is written and traffic waiting
+    set_enable(1);
+    send_unscheduled = 1;
+    early_pct = 100;
+    void'(add_tile(0, 2, 64'h10, DATA_RANDOM));
+    void'(add_tile(1, 2, 64'h02, DATA_RANDOM));
+    void'(add_tile(2, 3, 64'h430, DATA_RANDOM));
+    wait_core_cycles(300);
+    if (mwb_transfers > 2) error($sformatf("%0d writeback beats taken with no schedule", mwb_transfers));
+    if (credit_returns != 0) error("peer beats taken with no schedule");
+    if (release_beats != 0) error("release with no schedule");
+    reg_expect(REG_SLOT_SCHEDULED, 32'h0, "no slot scheduled before a commit");
+    reg_expect(REG_SLOT_BUSY, 32'h0, "no slot busy before a schedule");
+    program_and_record(0, 2, 64'h10);
+    program_and_record(1, 2, 64'h02);
+    program_and_record(2, 3, 64'h430);
+    check_table();
+    commit_programmed(3);
+    reg_expect(REG_SLOT_SCHEDULED, 32'h7, "slots scheduled by the commit");
+    wait_all_done();
+    send_unscheduled = 0;
+    reg_expect(REG_SCHED_COMMIT, 32'h0, "commits to free slots taken at once");
+
+    // busy slot rewritten, this tile keeps 0,1,2,3 and the next takes 0,1,3,2
+    program_and_record(4, 4, 64'h3210);
+    commit(16'h0010);
+    used_slots[4] = 1'b1;
+    first = add_tile(4, 4, 64'h3210, DATA_RANDOM);
+    order_sensitive(first, 64'h2310);
+    first.send_limit[0] = 20;
+    wait_sent(first, 0, 20);
+    wait_core_cycles(30);
+    reg_expect(REG_SLOT_BUSY, 32'h10, "slot 4 busy in step 0");
+    program_and_record(4, 4, 64'h2310);
+    commit(16'h0010);
+    reg_expect(REG_SCHED_COMMIT, 32'h10, "commit pending on the busy slot");
+    second = add_tile(4, 4, 64'h2310, DATA_RANDOM);
+    second.early_ok = 0;
+    order_sensitive(second, 64'h3210);
+    first.send_limit[0] = BEATS;
+    wait_tile(first);
+    wait_tile(second);
+    reg_expect(REG_SCHED_COMMIT, 32'h0, "pending commit taken when the slot became free");
+
+    // a table write to a free slot without a commit changes nothing
+    program_and_record(5, 3, 64'h650);
+    commit(16'h0020);
+    used_slots[5] = 1'b1;
+    tile = add_tile(5, 3, 64'h650, DATA_RANDOM);
+    wait_tile(tile);
+    program_slot(5, 3, 64'h560);
+    tile = add_tile(5, 3, 64'h650, DATA_RANDOM);
+    order_sensitive(tile, 64'h560);
+    wait_tile(tile);
+    commit(16'h0020);
+    tile = add_tile(5, 3, 64'h560, DATA_RANDOM);
+    order_sensitive(tile, 64'h650);
+    wait_tile(tile);
+
+    // two commits and a last rewrite while busy, the table as it stands is taken
+    program_and_record(6, 3, 64'h870);
+    commit(16'h0040);
+    used_slots[6] = 1'b1;
+    first = add_tile(6, 3, 64'h870, DATA_RANDOM);
+    first.send_limit[0] = 10;
+    wait_sent(first, 0, 10);
+    wait_core_cycles(30);
+    program_slot(6, 3, 64'h780);
+    commit(16'h0040);
+    program_slot(6, 3, 64'h790);
+    commit(16'h0040);
+    program_and_record(6, 3, 64'h970);
+    second = add_tile(6, 3, 64'h970, DATA_RANDOM);
+    second.early_ok = 0;
+    order_sensitive(second, 64'h790);
+    first.send_limit[0] = BEATS;
+    wait_tile(second);
+
+    // ENABLE cleared in mid-traffic stops the ingress heads
+    program_and_record(7, 2, 64'hA0);
+    program_and_record(8, 3, 64'hC0B);
+    commit(16'h0180);
+    used_slots[8:7] = 2'b11;
+    mwb_gap_pct = 10;
+    peer_gap_pct = 10;
+    early_pct = 50;
+    for (int index = 0; index < 4; index++) void'(add_tile(7 + index % 2, slot_steps[7 + index % 2], slot_code[7 + index % 2], DATA_RANDOM));
+    wait_core_cycles(150);
+    set_enable(0);
+    wait_core_cycles(60);
+    transfers = mwb_transfers;
+    returns = credit_returns;
+    wait_core_cycles(300);
+    if (mwb_transfers != transfers) error("writeback beats taken while ENABLE was clear");
+    if (credit_returns != returns) error("peer beats taken while ENABLE was clear");
+    set_enable(1);
+    wait_all_done();
+
+    // bad sources are discarded with their credit returned and set BAD_SOURCE
+    reg_expect(REG_STATUS, 32'h0, "STATUS before a bad source");
+    rogue_slot.push_back(7);
+    rogue_row.push_back(5);
+    rogue_src.push_back(0);
+    wait_core_cycles(60);
+    if (credits != PEER_CREDITS) error("credit of a source-0 beat not returned");
+    reg_expect(REG_STATUS, STATUS_BAD_SOURCE, "BAD_SOURCE after a source-0 beat");
+    reg_write(REG_STATUS, 32'h0);
+    reg_expect(REG_STATUS, STATUS_BAD_SOURCE, "BAD_SOURCE kept by writing 0");
+    reg_write(REG_STATUS, STATUS_BAD_SOURCE);
+    reg_expect(REG_STATUS, 32'h0, "BAD_SOURCE cleared by writing 1");
+    rogue_slot.push_back(7);
+    rogue_row.push_back(40);
+    rogue_src.push_back(13);
+    wait_core_cycles(60);
+    if (credits != PEER_CREDITS) error("credit of an unscheduled-source beat not returned");
+    reg_expect(REG_STATUS, STATUS_BAD_SOURCE, "BAD_SOURCE after a source outside the schedule");
+    reg_write(REG_STATUS, STATUS_BAD_SOURCE);
+    tile = add_tile(8, slot_steps[8], slot_code[8], DATA_RANDOM);
+    wait_sent(tile, 0, 30);
+    rogue_slot.push_back(8);
+    rogue_row.push_back(0);
+    rogue_src.push_back(14);
+    wait_tile(tile);
+    reg_expect(REG_STATUS, STATUS_BAD_SOURCE, "BAD_SOURCE after a bad beat in mid-traffic");
+    reg_write(REG_STATUS, STATUS_BAD_SOURCE);
+
+    // register map corners
+    reg_expect(16'h0018, 32'h0, "unmapped read");
+    reg_write(16'h0018, 32'hFFFF_FFFF);
+    reg_expect(16'h0018, 32'h0, "unmapped write ignored");
+    reg_write(16'h0200, 32'hFFFF_FFFF);
+    reg_expect(16'h0200, 32'h0, "unmapped read above the table");
+    reg_expect(16'hFFFC, 32'h0, "unmapped read at the top");
+    reg_write(REG_STALL_LIMIT, 32'h0000_1234);
+    reg_expect(REG_STALL_LIMIT | 16'h3, 32'h0000_1234, "address bits 1:0 ignored");
+    reg_expect(REG_CTRL, 32'h1, "CTRL");
+    reg_expect(REG_SLOT_SCHEDULED, {16'h0, used_slots}, "SLOT_SCHEDULED");
+    reg_expect(REG_SLOT_BUSY, 32'h0, "SLOT_BUSY when idle");
+    reg_read(REG_STATUS, value);
+    if (value != 32'h0) error($sformatf("STATUS %08h at the end", value));
+    check_table();
+    finish_test();
+  endtask
+
+  // how many expected sums fall in each class, so that a thin draw shows
+  function automatic void report_special_sums();
+    int nan_count = 0;
+    int inf_count = 0;
+    int subnormal_count = 0;
+    int negative_zero_count = 0;
+    int positive_zero_count = 0;
+    int tie_count = 0;
+    int overflow_count = 0;
+    bit [31:0] sum;
+    foreach (tiles[index]) begin
+      for (int beat = 0; beat < BEATS; beat++) begin
+        for (int element = 0; element < ELEMENTS; element++) begin
+          sum = FP32_NEG_ZERO;
+          for (int step = 0; step < tiles[index].steps; step++) sum = fp32_add(sum, tiles[index].value(step, beat, element));
+          if (fp32_is_nan(sum)) nan_count++;
+          else if (fp32_is_inf(sum)) inf_count++;
+          else if (sum[30:23] == 0 && sum[22:0] != 0) subnormal_count++;
+          else if (sum == FP32_NEG_ZERO) negative_zero_count++;
+          else if (sum == 32'h0) positive_zero_count++;
+          if (!fp32_is_nan(sum) && sum[15:0] == 16'h8000) tie_count++;
+          if (!fp32_is_inf(sum) && fp32_is_inf({fp32_to_bf16(sum), 16'h0})) overflow_count++;
+        end
+      end
+    end
+    $display("special: sums %0d NaN, %0d infinite, %0d subnormal, %0d -0, %0d +0, %0d bf16 ties, %0d overflowing at rounding",
+             nan_count, inf_count, subnormal_count, negative_zero_count, positive_zero_count, tie_count, overflow_count);
+    if (nan_count == 0 || inf_count == 0 || subnormal_count == 0 || negative_zero_count == 0 ||
+        positive_zero_count == 0 || tie_count == 0 || overflow_count == 0) begin
+      error("special values not all drawn");
+    end
+  endfunction
+
+  task automatic test_special();
+    standard_start(0);
+    program_and_record(0, 1, 64'h0);
+    program_and_record(1, 2, 64'h10);
+    program_and_record(2, 2, 64'h01);
+    program_and_record(3, 3, 64'h210);
+    program_and_record(4, 1, 64'h2);
+    program_and_record(5, 3, 64'h403);
+    program_and_record(6, 2, 64'h76);
+    program_and_record(7, 2, 64'h80);
+    commit_programmed(8);
+    set_enable(1);
+    mwb_gap_pct = 5;
+    peer_gap_pct = 5;
+    rel_ready_pct = 90;
+    for (int index = 0; index < 16; index++) begin
+      rsu_tile tile = add_tile(index % 8, slot_steps[index % 8], slot_code[index % 8], DATA_SPECIAL);
+      tile.ascending = index >= 8;
+    end
+    report_special_sums();
+    finish_test();
+  endtask
+
+  task automatic test_sizes();
+    standard_start(0);
+    program_and_record(0, 1, 64'h0);
+    program_and_record(1, 1, 64'h9);
+    // sixteen steps and no last flag: step 15 ends the schedule
+    program_and_record(2, 16, 64'h5A3C_7E1F_9D2B_0864, 1);
+    program_and_record(3, 16, 64'h0FED_CBA9_8765_4321);
+    program_and_record(4, 2, 64'hB0);
+    commit_programmed(5);
+    set_enable(1);
+    mwb_gap_pct = 5;
+    peer_gap_pct = 5;
+    rel_ready_pct = 90;
+    early_pct = 60;
+    void'(add_tile(0, 1, 64'h0, DATA_RANDOM));
+    void'(add_tile(1, 1, 64'h9, DATA_RANDOM));
+    void'(add_tile(2, 16, slot_code[2], DATA_RANDOM));
+    void'(add_tile(0, 1, 64'h0, DATA_SPECIAL));
+    void'(add_tile(3, 16, slot_code[3], DATA_RANDOM));
+    void'(add_tile(1, 1, 64'h9, DATA_SPECIAL));
+    for (int index = 0; index < 3; index++) void'(add_tile(4, 2, 64'hB0, DATA_RANDOM));
+    finish_test();
+  endtask
+
+  task automatic test_backpressure();
+    standard_start(0);
+    stall_limit = 32'h0000_FFFF;
+    reg_write(REG_STALL_LIMIT, stall_limit);
+    program_random_slots(10, 2, 3, 85);
+    commit_programmed(10);
+    set_enable(1);
+    rel_ready_pct = 90;
+    early_pct = 60;
+    for (int index = 0; index < 24; index++) begin
+      int slot = random.below(10);
+      void'(add_tile(slot, slot_steps[slot], slot_code[slot], DATA_RANDOM));
+    end
+    // long stretches with the memory write path refusing every beat
+    wait_core_cycles(100);
+    while (tiles_open() > 0) begin
+      rel_block = 1;
+      wait_core_cycles(random.range(600, 2000));
+      rel_block = 0;
+      wait_core_cycles(random.range(100, 400));
+    end
+    wait_all_done();
+    reg_expect(REG_STATUS, 32'h0, "no stall or bad source under back-pressure");
+    finish_test();
+  endtask
+
+  task automatic test_stall_rule();
+    rsu_tile first;
+    rsu_tile second;
+    rsu_tile third;
+    longint blocked_at;
+
+    standard_start(0);
+    stall_limit = 200;
+    reg_write(REG_STALL_LIMIT, stall_limit);
+    program_and_record(0, 2, 64'h10);
+    program_and_record(1, 2, 64'h20);
+    program_and_record(2, 2, 64'h30);
+    program_and_record(3, 3, 64'h540);
+    program_and_record(4, 3, 64'h640);
+    program_and_record(5, 3, 64'h740);
+    commit_programmed(6);
+    set_enable(1);
+    early_pct = 0;
+
+    // three early contributions with the writeback held back; the third waits
+    first = add_tile(0, 2, 64'h10, DATA_RANDOM);
+    second = add_tile(1, 2, 64'h20, DATA_RANDOM);
+    third = add_tile(2, 2, 64'h30, DATA_RANDOM);
+    first.send_limit[0] = 0;
+    second.send_limit[0] = 0;
+    third.send_limit[0] = 0;
+    first.force_early[1] = 1;
+    second.force_early[1] = 1;
+    third.send_limit[1] = 0;
+    wait_left(first, 1, BEATS);
+    wait_left(second, 1, BEATS);
+    stall_expected = 1;
+    third.force_early[1] = 1;
+    third.send_limit[1] = BEATS;
+    wait_sent(third, 1, 1);
+    blocked_at = cycle;
+    poll_peer_stall(blocked_at, int'(stall_limit));
+    if (third.left_ingress[1] != 0) error("third early contribution taken with both staging buffers held");
+
+    // the writeback frees the staging buffers and everything completes
+    first.send_limit[0] = BEATS;
+    second.send_limit[0] = BEATS;
+    third.send_limit[0] = BEATS;
+    wait_all_done();
+    stall_expected = 0;
+    reg_expect(REG_STATUS, STATUS_PEER_STALL, "PEER_STALL is sticky");
+    reg_write(REG_STATUS, STATUS_PEER_STALL);
+    reg_expect(REG_STATUS, 32'h0, "PEER_STALL cleared by writing 1");
+
+    // the unit-wide rule broken so that peer 4 can never arrive
+    first = add_tile(3, 3, 64'h540, DATA_RANDOM);
+    second = add_tile(4, 3, 64'h640, DATA_RANDOM);
+    third = add_tile(5, 3, 64'h740, DATA_RANDOM);
+    foreach (active[index]) active[index].send_limit[1] = 0;
+    first.force_early[2] = 1;
+    second.force_early[2] = 1;
+    third.send_limit[2] = 0;
+    wait_sent(first, 0, BEATS);
+    wait_sent(second, 0, BEATS);
+    wait_sent(third, 0, BEATS);
+    wait_left(first, 2, BEATS);
+    wait_left(second, 2, BEATS);
+    stall_expected = 1;
+    third.force_early[2] = 1;
+    third.send_limit[2] = BEATS;
+    wait_sent(third, 2, 1);
+    blocked_at = cycle;
+    first.send_limit[1] = BEATS;
+    second.send_limit[1] = BEATS;
+    third.send_limit[1] = BEATS;
+    poll_peer_stall(blocked_at, int'(stall_limit));
+    wait_core_cycles(500);
+    if (first.done || second.done || third.done) error("a tile completed although the rule was broken");
+    if (credits != 0) error("credits returned while the unit is blocked");
+
+    // only a core reset recovers, and the tiles are then sent again under the rule
+    random_phase();
+    pulse_core_reset(20.0 + real'(random.below(20)));
+    stall_expected = 0;
+    foreach (active[index]) begin
+      for (int step = 0; step < MAX_STEPS; step++) active[index].force_early[step] = 0;
+    end
+    early_pct = 50;
+    restore_after_core_reset(1);
+    reg_expect(REG_STATUS, 32'h0, "STATUS cleared by the core reset");
+    finish_test();
+  endtask
+
+  task automatic test_core_reset();
+    bit [31:0] value;
+    int done_before;
+    longint assert_cycle;
+    longint release_cycle;
+    bit pending_write;
+    bit [31:0] write_value;
+
+    standard_start(0);
+    stall_limit = 32'h0000_0777;
+    reg_write(REG_STALL_LIMIT, stall_limit);
+    program_random_slots(10, 2, 3, 85);
+    commit_programmed(10);
+    set_enable(1);
+    send_unscheduled = 1;
+    mwb_gap_pct = 10;
+    peer_gap_pct = 10;
+    rel_ready_pct = 90;
+    early_pct = 50;
+    fork
+      generate_tiles(40, 8, 10, DATA_RANDOM);
+    join_none
+
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      wait_core_cycles(random.range(300, 900));
+      done_before = tiles.size() - tiles_open();
+      pending_write = iteration % 2 == 1;
+      write_value = 32'h0000_0555 + 32'(iteration);
+      if (pending_write) begin
+        fork
+          reg_write(REG_STALL_LIMIT, write_value);
+        join_none
+        #(real'(random.below(8)));
+      end
+      random_phase();
+      assert_cycle = cycle;
+      pulse_core_reset(20.0 + real'(random.below(30)));
+      release_cycle = cycle;
+      $display("core_reset: reset %0d at cycle %0d with %0d tiles open, %0d released so far",
+               iteration, assert_cycle, tiles_open(), done_before);
+      if (pending_write) begin
+        // a write still waiting when the reset ends is carried out after it; one acknowledged
+        // before then may or may not be repeated
+        while (reg_busy) @(negedge clk_reg);
+        reg_read(REG_STALL_LIMIT, value);
+        if (reg_ack_cycle <= release_cycle) begin
+          if (value != write_value && value != STALL_LIMIT_RESET) error("STALL_LIMIT neither the written nor the reset value");
+        end else if (value != write_value) begin
+          error($sformatf("write waiting at the core reset not carried out: STALL_LIMIT %08h", value));
+        end
+        restore_after_core_reset(0);
+      end else begin
+        restore_after_core_reset(1);
+      end
+    end
+    finish_test();
+  endtask
+
+  task automatic test_reg_reset();
+    bit [31:0] value;
+    bit [31:0] written;
+
+    standard_start(0);
+    program_random_slots(8, 2, 3, 85);
+    commit_programmed(8);
+    set_enable(1);
+    mwb_gap_pct = 10;
+    peer_gap_pct = 10;
+    rel_ready_pct = 90;
+    fork
+      generate_tiles(30, 6, 8, DATA_RANDOM);
+    join_none
+
+    for (int iteration = 0; iteration < 8; iteration++) begin
+      wait_core_cycles(random.range(100, 400));
+      fork
+        begin
+          bit [31:0] unused;
+          bit completed;
+          case (iteration % 3)
+            0: reg_access(1'b1, REG_STALL_LIMIT, 32'h0000_2000 + 32'(iteration), unused, completed);
+            1: reg_access(1'b0, REG_SCHED_NEXT, '0, unused, completed);
+            default: reg_access(1'b0, REG_SLOT_BUSY, '0, unused, completed);
+          endcase
+        end
+      join_none
+      #(real'(random.below(60)));
+      random_phase();
+      rst_reg_n = 1'b0;
+      #(20.0 + real'(random.below(20)));
+      // a new request in the first cycle after the reset
+      written = 32'h0000_3000 + 32'(iteration);
+      rst_reg_n = 1'b1;
+      reg_write(REG_STALL_LIMIT, written, 1);
+      reg_expect(REG_STALL_LIMIT, written, "write right after the register reset");
+      reg_expect(REG_SCHED_NEXT, table_word[0][0], "table read after the register reset");
+    end
+    finish_test();
+  endtask
+
+  // resets of 20 ns at every cycle of a register write
+  bit background_completed;
+  longint background_ack_cycle;
+  bit background_done;
+
+  task automatic background_write(input bit [15:0] address, input bit [31:0] wdata);
+    bit [31:0] unused;
+    background_done = 0;
+    reg_access(1'b1, address, wdata, unused, background_completed);
+    background_ack_cycle = reg_ack_cycle;
+    background_done = 1;
+  endtask
+
+  task automatic test_reset_min();
+    bit [31:0] value;
+    bit [31:0] write_value;
+    longint start;
+    longint release_cycle;
+    int length;
+    int iteration = 0;
+
+    reg_period_ns = 4.014;
+    power_on(20.0);
+    program_and_record(0, 1, 64'h0);
+    program_and_record(1, 2, 64'h10);
+    program_and_record(2, 2, 64'h02);
+    program_and_record(3, 1, 64'h3);
+    commit_programmed(4);
+    set_enable(1);
+    send_unscheduled = 1;
+    early_pct = 50;
+    fork
+      generate_tiles(60, 3, 4, DATA_RANDOM);
+    join_none
+
+    start = cycle;
+    reg_write(REG_STALL_LIMIT, 32'h0000_0100);
+    length = int'(cycle - start) + 4;
+    $display("reset_min: a register write takes up to %0d core cycles", length);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset <= length; offset++) begin
+        iteration++;
+        write_value = 32'h0000_0200 + 32'(iteration);
+        fork
+          background_write(REG_STALL_LIMIT, write_value);
+        join_none
+        wait (reg_req === 1'b1);
+        wait_core_cycles(offset);
+        random_phase();
+        if (kind != 1) rst_core_n = 1'b0;
+        if (kind != 0) rst_reg_n = 1'b0;
+        #20.0;
+        release_cycle = cycle;
+        if (kind != 0) begin
+          rst_core_n = 1'b1;
+          rst_reg_n = 1'b1;
+          // abandoned by the register reset; a new write in the first cycle after it
+          write_value = 32'h0000_0800 + 32'(iteration);
+          reg_write(REG_STALL_LIMIT, write_value, 1);
+        end else begin
+          rst_core_n = 1'b1;
+        end
+        while (!background_done) @(negedge clk_reg);
+        reg_read(REG_STALL_LIMIT, value);
+        if (kind == 0 && background_completed && background_ack_cycle <= release_cycle) begin
+          if (value != write_value && value != STALL_LIMIT_RESET) error($sformatf("STALL_LIMIT %08h after a core reset", value));
+        end else if (value != write_value) begin
+          error($sformatf("reset kind %0d at offset %0d: STALL_LIMIT %08h, expected %08h", kind, offset, value, write_value));
+        end
+        if (kind != 1) restore_after_core_reset(0);
+        wait_core_cycles(random.range(10, 60));
+      end
+    end
+    finish_test();
+  endtask
+
+  task automatic test_workload();
+    int total = 48;
+    longint mark_cycle[2];
+    longint percent;
+    bit local_first;
+
+    local_first = peer_order != "peer_first";
+    standard_start(0);
+    for (int slot = 0; slot < SLOTS; slot++) program_and_record(slot, 2, local_first ? 64'h10 : 64'h01);
+    commit_programmed(SLOTS);
+    set_enable(1);
+    peer_oldest_first = 1;
+    early_pct = 100;
+    for (int index = 0; index < total; index++) begin
+      rsu_tile tile = add_tile(index % SLOTS, 2, slot_code[index % SLOTS], DATA_RANDOM);
+      tile.ascending = 1;
+    end
+
+    // steady window from the 8th to the 40th tile's worth of release beats
+    while (release_beats < 8 * BEATS) @(negedge clk_core);
+    mark_cycle[0] = cycle;
+    stat_mwb_refused = 0;
+    stat_mwb_idle = 0;
+    stat_peer_no_credit = 0;
+    stat_peer_nothing = 0;
+    stat_rel_idle = 0;
+    stat_credit_loop = 0;
+    stat_credit_count = 0;
+    while (release_beats < 40 * BEATS) @(negedge clk_core);
+    mark_cycle[1] = cycle;
+    $display("workload %s: in the window, writeback refused %0d and idle %0d cycles, peer without credit %0d and without a beat %0d cycles, release idle %0d cycles",
+             peer_order, stat_mwb_refused, stat_mwb_idle, stat_peer_no_credit, stat_peer_nothing, stat_rel_idle);
+    $display("workload %s: a peer credit came back on average %0.1f cycles after its beat was sent",
+             peer_order, real'(stat_credit_loop) / real'(stat_credit_count > 0 ? stat_credit_count : 1));
+    percent = (100 * 32 * BEATS) / (mark_cycle[1] - mark_cycle[0]);
+    $display("workload %s: %0d release beats in %0d cycles, each the sum of a 16-element local and peer beat",
+             peer_order, 32 * BEATS, mark_cycle[1] - mark_cycle[0]);
+    $display("FIGURE sustained_pct %0d", percent);
+    finish_test();
+  endtask
+
+  task automatic test_random();
+    standard_start(0);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int peer = random.range(1, 15);
+      if (slot % 4 == 3) program_and_record(slot, 3, random_code(3, 1));
+      else if (slot % 2 == 0) program_and_record(slot, 2, 64'(peer));
+      else program_and_record(slot, 2, 64'(peer) << 4);
+    end
+    commit_programmed(SLOTS);
+    set_enable(1);
+    mwb_gap_pct = 10;
+    peer_gap_pct = 10;
+    rel_ready_pct = 90;
+    early_pct = 50;
+    for (int index = 0; index < 48; index++) begin
+      int slot = random.below(SLOTS);
+      void'(add_tile(slot, slot_steps[slot], slot_code[slot], DATA_RANDOM));
+    end
+    finish_test();
+  endtask
+
+  // run selection and watchdog
+
+  initial begin
+    bit [63:0] name_hash;
+    real watchdog_ns;
+    name_hash = 64'hCBF2_9CE4_8422_2325;
+    for (int index = 0; index < test_name.len(); index++) name_hash = (name_hash ^ 64'(test_name[index])) * 64'h100_0000_01B3;
+    random = new(name_hash ^ 64'(seed));
+    model_core_reset();
+    watchdog_ns = (test_name == "reset_min") ? 400000.0 : 200000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        fail_now($sformatf("watchdog: %s still running after %0.0f ns", test_name, watchdog_ns));
+      end
+    join_none
+    case (test_name)
+      "order": test_order();
+      "schedule": test_schedule();
+      "special": test_special();
+      "sizes": test_sizes();
+      "backpressure": test_backpressure();
+      "stall_rule": test_stall_rule();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "reset_min": test_reset_min();
+      "workload": test_workload();
+      "random": test_random();
+      default: fail_now($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
