@@ -64,9 +64,15 @@ bench-top:
 bench-slice:
 	signoff run signoff/rsu_slice.toml --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_CI)/rsu_slice-bench
 
-# the top is synthesised against the placed slice's views and judged early
-# on its netlist
-early-top-synth: views-slice-placed
+# views of the globally placed slice, enough for the top's synthesis in CI
+.PHONY: views-slice-global
+views-slice-global: $(SLICE)/global.odb
+	cp $(SLICE)/results/asap7/rsu_slice/base/2_floorplan.sdc $(SLICE)/results/asap7/rsu_slice/base/3_3_place_gp.sdc
+	$(call write_views,rsu_slice,3_3_place_gp)
+
+# the top is synthesised against the slice's views and judged early on its
+# netlist
+early-top-synth: views-slice-global
 	$(MAKE) --no-print-directory synth-top
 	signoff run signoff/rsu_top.toml --early $(TOP)/synth.v -j $(NUM_CORES) --out $(SIGNOFF_CI)/rsu_top-early
 

@@ -29,7 +29,7 @@ First review
      - A core reset comes after 20 of a peer's 64 beats to a slot. The link resumes at beat 20, the slot counts the remaining 44 and 20 beats of the next tile as one step, and each later step boundary is shifted.
      - high
      - The matrix unit and the link receive block are reset with the unit and restart at a boundary, tightened to a restart by tile by the second review's case 2.
-     - ``+test=core_reset``, first complete tile after the reset checked against the reference model
+     - ``+test=core_reset``, first complete tile after the reset checked against the bench's own reference
    * - 4
      - A slot runs (local, peer 1, peer 2) with peer 1 already loaded as its next source. Rewriting its entries to peers 4 and 5 for the next tile makes the current tile sum local, peer 1 and peer 5, and peer 2 stays staged. At bring-up, slots load their sources before the table is written.
      - high
