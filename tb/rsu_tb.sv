@@ -6,9 +6,9 @@ module rsu_tb;
   import rsu_tb_pkg::*;
 
   // cycles after which the bench takes a slot, a step or a quiet port as settled
-  localparam int SLOT_MARGIN = 8;
-  localparam int STEP_MARGIN = 4;
-  localparam int QUIET_MARGIN = 32;
+  localparam longint SLOT_MARGIN = 8;
+  localparam longint STEP_MARGIN = 4;
+  localparam longint QUIET_MARGIN = 32;
   localparam int MAX_ERRORS = 20;
 
   function automatic real real_plusarg(string name, real fallback);
@@ -189,7 +189,6 @@ module rsu_tb;
   bit peer_oldest_first = 0;
   bit send_unscheduled = 0;
   bit stall_expected = 0;
-  bit traffic_on = 1;
 
   // time and knowledge
   longint cycle = 0;
@@ -201,8 +200,8 @@ module rsu_tb;
   // peer link state
   int credits = 0;
   int initial_credits_left = 0;
-  longint first_credit_edge = -1;
-  longint last_initial_edge = -1;
+  int first_credit_edge = -1;
+  int last_initial_edge = -1;
   rsu_tile outstanding_tile[$];
   int outstanding_step[$];
   bit outstanding_in_turn[$];
@@ -234,8 +233,6 @@ module rsu_tb;
   logic [5:0] rel_held_row;
   logic rel_held_last;
   longint release_beats = 0;
-  longint release_mark_cycle[2];
-  longint release_mark_beats[2];
 
   // reset bookkeeping
   int core_edges_in_reset = 0;
@@ -623,7 +620,7 @@ module rsu_tb;
       end
 
       // writeback beat, held until taken
-      if (!mwb_valid && traffic_on && mwb_queue.size() > 0 && !random.chance(mwb_gap_pct)) begin
+      if (!mwb_valid && mwb_queue.size() > 0 && !random.chance(mwb_gap_pct)) begin
         tile = mwb_queue[0];
         step = tile.local_step;
         if (tile.sent[step] < tile.send_limit[step]) begin
@@ -643,7 +640,7 @@ module rsu_tb;
 
       // peer beat, one credit each
       peer_valid = 1'b0;
-      if (credits > 0 && traffic_on && !random.chance(peer_gap_pct)) begin
+      if (credits > 0 && !random.chance(peer_gap_pct)) begin
         if (rogue_slot.size() > 0) begin
           peer_slot = 4'(rogue_slot.pop_front());
           peer_row = 6'(rogue_row.pop_front());
@@ -1021,7 +1018,7 @@ module rsu_tb;
     used_slots = used_slots | slots;
   endtask
 
-  task automatic poll_peer_stall(input longint since, input int limit);
+  task automatic poll_peer_stall(input longint since, input longint limit);
     bit [31:0] value;
     longint seen;
     forever begin
@@ -1261,6 +1258,7 @@ module rsu_tb;
     for (int index = 0; index < 16; index++) begin
       rsu_tile tile = add_tile(index % 8, slot_steps[index % 8], slot_code[index % 8], DATA_SPECIAL);
       tile.ascending = index >= 8;
+      tile.restart_traffic(random);
     end
     report_special_sums();
     finish_test();
@@ -1352,7 +1350,7 @@ module rsu_tb;
     third.send_limit[1] = BEATS;
     wait_sent(third, 1, 1);
     blocked_at = cycle;
-    poll_peer_stall(blocked_at, int'(stall_limit));
+    poll_peer_stall(blocked_at, longint'(stall_limit));
     if (third.left_ingress[1] != 0) error("third early contribution taken with both staging buffers held");
 
     // the writeback frees the staging buffers and everything completes
@@ -1386,7 +1384,7 @@ module rsu_tb;
     first.send_limit[1] = BEATS;
     second.send_limit[1] = BEATS;
     third.send_limit[1] = BEATS;
-    poll_peer_stall(blocked_at, int'(stall_limit));
+    poll_peer_stall(blocked_at, longint'(stall_limit));
     wait_core_cycles(500);
     if (first.done || second.done || third.done) error("a tile completed although the rule was broken");
     if (credits != 0) error("credits returned while the unit is blocked");
@@ -1597,6 +1595,7 @@ module rsu_tb;
     for (int index = 0; index < total; index++) begin
       rsu_tile tile = add_tile(index % SLOTS, 2, slot_code[index % SLOTS], DATA_RANDOM);
       tile.ascending = 1;
+      tile.restart_traffic(random);
     end
 
     // steady window from the 8th to the 40th tile's worth of release beats

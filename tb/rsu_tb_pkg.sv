@@ -7,7 +7,7 @@ package rsu_tb_pkg;
   // interface parameters of the built design
   localparam int PEER_CREDITS = 8;
   localparam int CREDIT_START = 16;
-  localparam int SCAN_CHAINS = 21;
+  localparam int SCAN_CHAINS = 23;
   localparam int SLOTS = 16;
   localparam int MAX_STEPS = 16;
   localparam int BEATS = 64;
@@ -28,8 +28,7 @@ package rsu_tb_pkg;
   // data kinds for generated contributions
   typedef enum int {
     DATA_RANDOM,
-    DATA_SPECIAL,
-    DATA_WIDE
+    DATA_SPECIAL
   } data_kind_t;
 
   // xorshift generator, so that every simulator draws the same traffic
@@ -189,27 +188,22 @@ package rsu_tb_pkg;
   };
 
   // ordinary values with exponents close enough to cancel and round often
-  function automatic bit [31:0] random_fp32(rsu_random random, data_kind_t kind);
-    bit [7:0] exponent;
-    case (kind)
-      DATA_WIDE: exponent = 8'(random.range(1, 254));
-      default: exponent = 8'(random.range(118, 136));
-    endcase
-    return {random.next32() % 2 == 1, exponent, 23'(random.next32())};
+  function automatic bit [31:0] random_fp32(rsu_random random);
+    return {random.next32() % 2 == 1, 8'(random.range(118, 136)), 23'(random.next32())};
   endfunction
 
   function automatic bit [31:0] special_fp32(rsu_random random);
     if (random.chance(40)) return SPECIAL_FP32[random.below(SPECIAL_FP32_COUNT)];
     if (random.chance(30)) return {random.next32() % 2 == 1, 8'(random.range(0, 2)), 23'(random.next32())};
     if (random.chance(30)) return {random.next32() % 2 == 1, 8'(random.range(250, 254)), 23'(random.next32())};
-    return random_fp32(random, DATA_RANDOM);
+    return random_fp32(random);
   endfunction
 
   function automatic bit [15:0] special_bf16(rsu_random random);
     if (random.chance(45)) return SPECIAL_BF16[random.below(SPECIAL_BF16_COUNT)];
     if (random.chance(30)) return {random.next32() % 2 == 1, 8'(random.range(0, 2)), 7'(random.next32())};
     if (random.chance(30)) return {random.next32() % 2 == 1, 8'(random.range(250, 254)), 7'(random.next32())};
-    return 16'(random_fp32(random, DATA_RANDOM) >> 16);
+    return 16'(random_fp32(random) >> 16);
   endfunction
 
   // peer values are bf16, held widened
@@ -228,9 +222,9 @@ package rsu_tb_pkg;
             // exact or near cancellation of the first step
             value = first ^ 32'h8000_0000;
           end else if (tile.source[step] == 0) begin
-            value = (kind == DATA_SPECIAL) ? special_fp32(random) : random_fp32(random, kind);
+            value = (kind == DATA_SPECIAL) ? special_fp32(random) : random_fp32(random);
           end else begin
-            value = (kind == DATA_SPECIAL) ? {special_bf16(random), 16'h0} : random_fp32(random, kind);
+            value = (kind == DATA_SPECIAL) ? {special_bf16(random), 16'h0} : random_fp32(random);
           end
           if (tile.source[step] != 0) value[15:0] = 16'h0;
           if (step == 0) first = value;
