@@ -309,7 +309,7 @@ The sustained rate must be at least 75% of peak. It is measured on a two-way sch
 - A beat needs both slices of its half in the same cycle. When the writeback head and the peer head name the same half, the younger beat waits. If each contribution is sent in row order with alternating halves, the two streams fall into opposite phases after one such conflict and then run at the peak. With the halves in random, independent order, half of the cycles carry one beat, which bounds the rate at 75% of peak before any other loss.
 - In a slice, the first step's writes and the last step's reads can meet on one bank. The write then waits in the bank's write queue for the bank's next idle cycle. With rows in order, each bank is busy in at most two cycles of every four, so the queue does not fill.
 
-The sustained workload therefore sends each contribution in row order with alternating halves, and the runs with random beat order check results only. The measured rate of each workload run is recorded in runs/.
+The sustained workload therefore sends each contribution in row order with alternating halves, and the runs with random beat order check results only. Each workload run prints its measured rate, and the README lists both.
 
 Clocks
 ------
