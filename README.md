@@ -26,7 +26,7 @@ The design is **not signed off**. It has been placed at both levels. The slice h
 | slice starting utilisation | 53% | 53.1% at floorplan, 52.2% placed | slice place4 |
 | static IR drop | slice 0.5%, top 2.5% | not run | |
 | bench, 12 runs on the RTL | all pass | 12 of 12 pass, 115 s with the build | `signoff --only lock,design,bench` |
-| mutants | 26 of 30, 14 of 20 in control | passed; survivors listed below | `signoff --only mutants` |
+| mutants | 26 of 30, 14 of 20 in control | passed, six survivors listed below | `signoff --only mutants` (CI) |
 
 ## Closed
 
@@ -37,11 +37,16 @@ The design is **not signed off**. It has been placed at both levels. The slice h
 
 ## Open
 
-- Mutant survivors that still need a better test, from the mutant run before the bench's workload fix: the `rst_in_n` leg of the core reset synchroniser's `scan_mode` bypass (the bench never raises `scan_mode`), `u_sequencer.advanced_q[6]` stuck at 0, two conditions of `u_release_merge.filled_q`, and `u_sequencer.load_done_hit[9]` inverted. Coverage is measured from RTL freeze on and has not been run.
+- Six mutant survivors still need a better test (the mutants check passes with them, on commit 89d820a's bench): the `rst_in_n` leg of the register reset synchroniser's `scan_mode` bypass (the bench never raises `scan_mode`), `u_slice1.g_lane[2].u_add.s3_exp_next[7]` stuck at 1, `u_sequencer.advanced_q[6]` stuck at 0, two conditions of `u_release_merge.filled_q`, and `u_sequencer.load_done_hit[9]` inverted. Coverage is measured from RTL freeze on and has not been run.
 - The sustained figure holds for rows sent in order with alternating halves. With halves in random order the crossbar's half conflicts bound the rate near 75% (the specification, Throughput).
 - The staging macros' write data misses hold by up to 12.3 ps at the placed top with ideal clocks. The clock tree with its early macro branch and hold repair come next.
 - Slice detailed routing stopped with 9,478 violations after its first pass. After that come the slice's final views, the top trunk, routing, GDS, whole sign-off runs of both levels and modes, flat timing, IR drop, the scan shift simulation of the routed top, and RTL freeze.
 - The top cell count is about twice the plan's 14,000 estimate. The specification now records the measured figure.
+- Known weaknesses of the bench and design, not yet settled:
+  - The bench judges that a local step has ended by a margin of 32 quiet cycles, because it can't see inside the unit.
+  - `reg_ack` can still rise up to the third `clk_reg` edge of a core reset, for an acknowledge that the core gave before the reset. The interface says that no acknowledge is given during a core reset.
+  - The interface does not settle a tile whose 64th release beat lands on the first edge of a core reset.
+  - The top's scan stitching (flow/rsu_top/scan_stitch.tcl) repeats part of flow/common/scan_stitch.tcl.
 
 ## Building and testing
 
