@@ -54,7 +54,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the project's tests (`make test`), the bench and mutants at the top (`signoff run signoff/rsu_top.toml --only lock,design,bench,mutants`), the bench at the slice, the slice flow through global placement with its floorplan and scan check (`scripts/check_floorplan.tcl`) and early sign-off, and the top's early sign-off on its synthesised netlist.
+From a clean clone of commit 5754d1a with an empty HOME it took 17.8 minutes on 15 cores and passed. It runs the project's tests (`make test`), the bench and mutants at the top (`signoff run signoff/rsu_top.toml --only lock,design,bench,mutants`), the bench at the slice, the slice flow through global placement with its floorplan and scan check (`scripts/check_floorplan.tcl`) and early sign-off, and the top's early sign-off on its synthesised netlist.
 
 Other targets: `make place-slice`, `make place-top` (each stage saves its database under build/ and reruns only when its inputs change), `make model`, `make checks` (scan shift simulation, four-state simulation, target checks, flat timing), `make count-slice-lanes`.
 
