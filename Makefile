@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 
 NUM_CORES := 4
 # The top's detailed routing took twice the slice's time at four threads.
-NUM_CORES_rsu_top := 10
+NUM_CORES_rsu_top := 12
 
 .PHONY: all
 all: slice

@@ -30,7 +30,7 @@ The values below are fixed for the built design.
 Ports
 -----
 
-Every output is driven from a register. No path from an input port to an output port is combinational. All ports except ``reg_*``, ``rst_reg_n`` and ``clk_reg`` belong to ``clk_core``.
+Every output is driven from a register, except ``rel_data``, ``rel_slot``, ``rel_row`` and ``rel_last``, which are selected from the two entries of the release queue by a registered read pointer (``rel_last`` is also gated by ``rel_valid``). No path from an input port to an output port is combinational, and no valid or ready input reaches a clock-gate enable or more than 16 registers. All ports except ``reg_*``, ``rst_reg_n`` and ``clk_reg`` belong to ``clk_core``.
 
 .. list-table::
    :header-rows: 1

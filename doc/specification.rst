@@ -22,10 +22,10 @@ Top level
      - function
      - placed in
    * - writeback ingress
-     - two-entry skid buffer whose head is the E0 register, ``mwb_ready`` from a register
+     - two-entry skid buffer whose head is the E0 register, ``mwb_ready`` from a register, the free entry at the write pointer clocked while ``mwb_ready`` is high
      - west end of the band
    * - peer ingress
-     - FIFO of ``PEER_CREDITS`` entries written from the port, BF16 widening, credit return including the initial pulses
+     - FIFO of ``PEER_CREDITS`` entries written from the port, the free entry at the write pointer clocked while fewer than ``PEER_CREDITS`` beats are held, BF16 widening, credit return including the initial pulses
      - peer region under the notch
    * - peer staging
      - two staging buffers of 64 beats in four 128x64 macros, an arrival bit for each beat and a tag for each buffer
@@ -37,7 +37,7 @@ Top level
      - 4x4 switch of groups from the writeback head and the peer head to the slices, E1 register, one credit counter for each slice
      - middle of the band
    * - release merge
-     - a four-entry release FIFO for each slice with credits back to it, pairing of slices 0 and 1 (half 0) and 2 and 3 (half 1), round-robin between the pairs, ``rel_`` output stage, ``rel_last`` from a count of released beats for each slot
+     - a four-entry release FIFO for each slice with credits back to it, pairing of slices 0 and 1 (half 0) and 2 and 3 (half 1), round-robin between the pairs, a two-entry ``rel_`` output queue whose free entry is clocked while it has room, ``rel_last`` from a count of released beats for each slot
      - FIFOs at the top of the stem, output stage at its foot
    * - register block
      - ``clk_reg`` side of the register port, four-phase handshake into ``clk_core``, registers and the table window

@@ -55,9 +55,19 @@ module rsu_peer_ingress (
   logic [PeerCredits-1:0]        write_select_q;
   logic [PeerCredits-1:0]        read_select_q;
   logic [3:0]                    fill_q;
+  logic                          full_q;
+  logic                          accept;
+  logic [3:0]                    fill_next;
+
+  // A beat sent without a credit while every entry is held is dropped, and
+  // moves neither the pointer nor the count.
+  assign accept = peer_valid & ~full_q;
+  assign fill_next = fill_q + 4'(accept) - 4'(head_pop);
 
   // entries
-  // every beat that arrives is written: the sender holds a credit for it
+  // The free entry at the write pointer is clocked every cycle, so
+  // peer_valid moves only the pointer and the count and never a clock gate
+  // enable.
   for (genvar i = 0; i < PeerCredits; i++) begin : g_entry
     logic         entry_clk;
     logic [255:0] data_q;
@@ -67,7 +77,7 @@ module rsu_peer_ingress (
 
     rsu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (peer_valid & write_select_q[i]),
+      .enable      (write_select_q[i] & ~full_q),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -90,14 +100,16 @@ module rsu_peer_ingress (
       write_select_q <= PeerCredits'(1);
       read_select_q <= PeerCredits'(1);
       fill_q <= '0;
+      full_q <= 1'b0;
     end else begin
-      if (peer_valid) begin
+      if (accept) begin
         write_select_q <= {write_select_q[PeerCredits-2:0], write_select_q[PeerCredits-1]};
       end
       if (head_pop) begin
         read_select_q <= {read_select_q[PeerCredits-2:0], read_select_q[PeerCredits-1]};
       end
-      fill_q <= fill_q + 4'(peer_valid) - 4'(head_pop);
+      fill_q <= fill_next;
+      full_q <= (fill_next == 4'(PeerCredits));
     end
   end
 
@@ -146,7 +158,7 @@ module rsu_peer_ingress (
     if (!rst_n) begin
       head_valid_q <= 1'b0;
     end else begin
-      head_valid_q <= (fill_q + 4'(peer_valid) - 4'(head_pop)) != 4'd0;
+      head_valid_q <= (fill_next != 4'd0);
     end
     if (take_second) begin
       head_slot_q <= second_slot;

@@ -129,12 +129,13 @@ module rsu_release_merge (
   logic       pick;
   logic       load;
   logic       prefer_q;
+  logic       out_room_q;
 
   assign pair_ready[0] = filled_q[0] & filled_q[1];
   assign pair_ready[1] = filled_q[2] & filled_q[3];
   assign pair_any = |pair_ready;
   assign pick = pair_ready[1] & (prefer_q | ~pair_ready[0]);
-  assign load = pair_any & (~rel_valid | rel_ready);
+  assign load = pair_any & out_room_q;
   assign pop[0] = load & ~pick;
   assign pop[1] = load & ~pick;
   assign pop[2] = load & pick;
@@ -212,53 +213,88 @@ module rsu_release_merge (
     end
   end
 
-  // release register
-  logic rel_valid_q;
+  // release queue
+  // Two entries, of which the free one at the write pointer is clocked every
+  // cycle that the queue has room. rel_ready moves only the read pointer, the
+  // count and the flags, and never a clock gate enable or a wide enable, so
+  // the outputs are selected from the entries by the registered read pointer.
+  logic [1:0][255:0] out_data;
+  logic [1:0][3:0]   out_slot;
+  logic [1:0][5:0]   out_row;
+  logic [1:0]        out_last;
+  logic              out_write_q;
+  logic              out_read_q;
+  logic [1:0]        out_fill_q;
+  logic              out_valid_q;
+  logic              out_pop;
+  logic [1:0]        out_fill_next;
+
+  for (genvar i = 0; i < 2; i++) begin : g_out
+    logic         entry_clk;
+    logic [255:0] data_q;
+    logic [3:0]   slot_q;
+    logic [5:0]   row_q;
+    logic         last_q;
+
+    rsu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (out_room_q & (out_write_q == 1'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= {high_data, low_data};
+      slot_q <= pick_slot;
+      row_q <= {head_row[pick], pick};
+      last_q <= pick_last;
+    end
+
+    assign out_data[i] = data_q;
+    assign out_slot[i] = slot_q;
+    assign out_row[i] = row_q;
+    assign out_last[i] = last_q;
+  end
+
+  assign out_pop = out_valid_q & rel_ready;
+  assign out_fill_next = out_fill_q + 2'(load) - 2'(out_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rel_valid_q <= 1'b0;
-      rel_last <= 1'b0;
+      out_write_q <= 1'b0;
+      out_read_q <= 1'b0;
+      out_fill_q <= '0;
+      out_room_q <= 1'b1;
+      out_valid_q <= 1'b0;
     end else begin
-      rel_valid_q <= load | (rel_valid_q & ~rel_ready);
-      if (load) begin
-        rel_last <= pick_last;
-      end
+      out_write_q <= out_write_q ^ load;
+      out_read_q <= out_read_q ^ out_pop;
+      out_fill_q <= out_fill_next;
+      out_room_q <= (out_fill_next != 2'd2);
+      out_valid_q <= (out_fill_next != 2'd0);
     end
   end
 
-  // the release data is gated on its load, so rel_ready drives a clock
-  // gate enable and not a hold multiplexer on every bit
-  logic release_clk;
-
-  rsu_clock_gate u_release_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_en),
-    .gated_clk   (release_clk)
-  );
-
-  always_ff @(posedge release_clk) begin
-    rel_data <= {high_data, low_data};
-    rel_slot <= pick_slot;
-    rel_row <= {head_row[pick], pick};
-  end
-
-  assign rel_valid = rel_valid_q;
+  assign rel_valid = out_valid_q;
+  assign rel_data = out_data[out_read_q];
+  assign rel_slot = out_slot[out_read_q];
+  assign rel_row = out_row[out_read_q];
+  // an idle entry holds whatever it last captured, so rel_last is qualified
+  assign rel_last = out_valid_q & out_last[out_read_q];
 
   // tile completion
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_done <= 1'b0;
     end else begin
-      tile_done <= rel_valid_q & rel_ready & rel_last;
+      tile_done <= out_pop & rel_last;
     end
     tile_done_slot <= rel_slot;
   end
 
   // release path occupancy
-  // counted from a registered copy of the load, to keep rel_ready off the
-  // counter; the count runs a cycle high, which only delays a drain
+  // counted from a registered copy of the load; the count runs a cycle high,
+  // which only delays a drain
   logic [6:0] outstanding_q;
   logic [6:0] outstanding_next;
   logic       room_q;

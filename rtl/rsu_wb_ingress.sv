@@ -35,6 +35,9 @@ module rsu_wb_ingress (
   assign fill_next = fill_q + 2'(push) - 2'(head_pop);
 
   // entries
+  // The free entry at the write pointer is clocked whenever the queue is
+  // ready, so mwb_valid moves only the pointer and the count and never a
+  // clock gate enable.
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic         entry_clk;
     logic [511:0] data_q;
@@ -44,7 +47,7 @@ module rsu_wb_ingress (
 
     rsu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push & (write_pointer_q == 1'(i))),
+      .enable      (ready_q & (write_pointer_q == 1'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

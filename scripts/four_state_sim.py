@@ -19,6 +19,8 @@ parser = argparse.ArgumentParser(description="four-state RTL simulation of rsu_t
 parser.add_argument("--out", default="build/checks/four_state")
 parser.add_argument("--reset-ns", type=int, default=20)
 parser.add_argument("--timeout", type=int, default=300)
+parser.add_argument("--inputs", choices=["zero", "unknown", "both"], default="both",
+                    help="idle data and tag inputs of the mwb_ and peer_ ports held at 0, unknown, or one run of each")
 args = parser.parse_args()
 
 for tool in ("iverilog", "vvp"):
@@ -50,28 +52,36 @@ if compiled.returncode != 0 or unexpected:
     fail(f"iverilog exit {compiled.returncode}: " + (unexpected[0] if unexpected else "see compile.log"))
 
 # run
-try:
-    run = subprocess.run(["vvp", "-n", str(image), f"+reset_ns={args.reset_ns}"],
-                         capture_output=True, text=True, timeout=args.timeout)
-except subprocess.TimeoutExpired:
-    fail(f"vvp timed out after {args.timeout} s")
-(out / "run.log").write_text(run.stdout + run.stderr)
-if run.returncode != 0:
-    fail(f"vvp exit {run.returncode}, see {out / 'run.log'}")
+def run_variant(name, plusargs):
+    log = out / f"run_{name}.log"
+    try:
+        run = subprocess.run(["vvp", "-n", str(image), f"+reset_ns={args.reset_ns}"] + plusargs,
+                             capture_output=True, text=True, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        fail(f"{name} inputs: vvp timed out after {args.timeout} s")
+    log.write_text(run.stdout + run.stderr)
+    if run.returncode != 0:
+        fail(f"{name} inputs: vvp exit {run.returncode}, see {log}")
 
-summary = re.search(r"^four_state: cycles (\d+), unknown samples (\d+), local beats (\d+), "
-                    r"peer beats (\d+), released (\d+), timeouts (\d+)$", run.stdout, re.M)
-if summary is None:
-    fail(f"no summary line in {out / 'run.log'}")
-cycles, unknown, local, peer, released, timeouts = (int(value) for value in summary.groups())
-for line in run.stdout.splitlines():
-    if line.startswith("four_state: unknown "):
-        print(line)
+    summary = re.search(r"^four_state: cycles (\d+), unknown samples (\d+), local beats (\d+), "
+                        r"peer beats (\d+), released (\d+), timeouts (\d+)$", run.stdout, re.M)
+    if summary is None:
+        fail(f"{name} inputs: no summary line in {log}")
+    cycles, unknown, local, peer, released, timeouts = (int(value) for value in summary.groups())
+    for line in run.stdout.splitlines():
+        if line.startswith("four_state: unknown "):
+            print(f"{name} inputs: {line}")
 
-figure = (f"{unknown} of {cycles} cycles with an unknown control output after a {args.reset_ns} ns reset "
-          f"({local} writeback and {peer} peer beats, {released} released)")
-if cycles == 0 or unknown > 0:
-    fail(figure)
-if local == 0 or peer == 0 or timeouts > 0:
-    fail(f"traffic did not run ({timeouts} handshakes timed out); " + figure)
-print(f"PASS four_state_sim: {figure}")
+    figure = (f"{name} idle inputs: {unknown} of {cycles} cycles with an unknown control output after a "
+              f"{args.reset_ns} ns reset ({local} writeback and {peer} peer beats, {released} released)")
+    if cycles == 0 or unknown > 0:
+        fail(figure)
+    if local == 0 or peer == 0 or timeouts > 0:
+        fail(f"traffic did not run ({timeouts} handshakes timed out); " + figure)
+    return figure
+
+
+variants = {"zero": [], "unknown": ["+unknown_inputs"]}
+names = list(variants) if args.inputs == "both" else [args.inputs]
+figures = [run_variant(name, variants[name]) for name in names]
+print("PASS four_state_sim: " + "; ".join(figures))

@@ -100,6 +100,24 @@ module four_state_sim_tb;
     end
   end
 
+  // idle inputs
+  // With +unknown_inputs the data and tag inputs of both ingress ports are
+  // unknown whenever their valid is low, as a neighbour may leave them.
+  bit unknown_inputs = 1'b0;
+
+  initial begin
+    unknown_inputs = $test$plusargs("unknown_inputs");
+    if (unknown_inputs) begin
+      mwb_data = 'x;
+      mwb_slot = 'x;
+      mwb_row = 'x;
+      peer_data = 'x;
+      peer_slot = 'x;
+      peer_row = 'x;
+      peer_src = 'x;
+    end
+  end
+
   // release sink
   int released = 0;
 
@@ -161,6 +179,11 @@ module four_state_sim_tb;
       local_sent++;
     end
     mwb_valid <= 1'b0;
+    if (unknown_inputs) begin
+      mwb_data <= 'x;
+      mwb_slot <= 'x;
+      mwb_row <= 'x;
+    end
   endtask
 
   // peer beats, one credit each
@@ -174,6 +197,12 @@ module four_state_sim_tb;
   always @(posedge clk_core) begin
     available = credits + (peer_credit === 1'b1 ? 1 : 0);
     peer_valid <= 1'b0;
+    if (unknown_inputs) begin
+      peer_data <= 'x;
+      peer_slot <= 'x;
+      peer_row <= 'x;
+      peer_src <= 'x;
+    end
     if (rst_core_n && peer_sent < peer_wanted && available > 0) begin
       peer_valid <= 1'b1;
       peer_slot <= peer_target;

@@ -192,6 +192,11 @@ module rsu_tb;
   bit peer_oldest_first = 0;
   bit send_unscheduled = 0;
   bit stall_expected = 0;
+  bit bubble_check = 0;
+  int uncredited_beats = 0;
+  bit uncredited_until_credit = 0;
+  rsu_tile uncredited_tile;
+  int uncredited_step;
 
   // time and knowledge
   longint cycle = 0;
@@ -240,6 +245,10 @@ module rsu_tb;
   logic [5:0] rel_held_row;
   logic rel_held_last;
   longint release_beats = 0;
+  int rel_stall_cycles = 0;
+  int bubble_watch = 0;
+  int bubble_events = 0;
+  int uncredited_sent = 0;
 
   // reset bookkeeping
   int core_edges_in_reset = 0;
@@ -462,6 +471,32 @@ module rsu_tb;
 
   // release checks
 
+  // beats of tiles whose contributions were all accepted long ago, which the
+  // unit holds somewhere behind the release port
+  localparam longint SUPPLY_MARGIN = 100;
+
+  function automatic int waiting_beats();
+    int count = 0;
+    foreach (active[index]) begin
+      if (active[index].done || active[index].all_sent_at < 0) continue;
+      if (cycle - active[index].all_sent_at < SUPPLY_MARGIN) continue;
+      count += BEATS - active[index].release_count;
+    end
+    return count;
+  endfunction
+
+  function automatic void mark_all_sent();
+    bit all;
+    foreach (active[index]) begin
+      if (active[index].done || active[index].all_sent_at >= 0) continue;
+      all = 1;
+      for (int step = 0; step < active[index].steps; step++) begin
+        if (active[index].sent[step] != BEATS) all = 0;
+      end
+      if (all) active[index].all_sent_at = cycle;
+    end
+  endfunction
+
   function automatic rsu_tile releasing_tile(int slot);
     foreach (slot_tiles[slot][index]) begin
       if (!slot_tiles[slot][index].done) return slot_tiles[slot][index];
@@ -616,7 +651,18 @@ module rsu_tb;
         else if (rel_data !== rel_held_data || rel_slot !== rel_held_slot || rel_row !== rel_held_row ||
                  rel_last !== rel_held_last) error("rel outputs changed while rel_ready was low");
       end
-      rel_ready = !rel_block && random.chance(rel_ready_pct);
+
+      // no bubble in the two cycles after a stall ends with beats waiting
+      mark_all_sent();
+      if (bubble_watch > 0) begin
+        if (rel_valid !== 1'b1) begin
+          error($sformatf("rel_valid low %0d cycles after a stall ended with %0d beats waiting", 3 - bubble_watch,
+                          waiting_beats()));
+        end
+        bubble_watch--;
+      end
+
+      rel_ready = (!rel_block && random.chance(rel_ready_pct)) || bubble_watch > 0;
       if (last_beat_tile != null && rel_valid === 1'b1 && rel_last === 1'b1 &&
           releasing_tile(int'(rel_slot)) == last_beat_tile) begin
         rel_ready = last_beat_edge == 1;
@@ -627,9 +673,19 @@ module rsu_tb;
       rel_stalled = 0;
       if (rel_valid === 1'b1) begin
         if (rel_ready) begin
+          // in the middle of a tile, after three or more stalled cycles
+          if (bubble_check && rel_stall_cycles >= 3 && waiting_beats() >= 4) begin
+            tile = releasing_tile(int'(rel_slot));
+            if (tile != null && tile.release_count > 0 && tile.release_count < BEATS - 2) begin
+              bubble_watch = 2;
+              bubble_events++;
+            end
+          end
+          rel_stall_cycles = 0;
           check_release_beat();
           last_progress = cycle;
         end else begin
+          rel_stall_cycles++;
           rel_stalled = 1;
           rel_held_data = rel_data;
           rel_held_slot = rel_slot;
@@ -699,6 +755,18 @@ module rsu_tb;
         end
       end
 
+      // a beat without a credit, which the unit must drop
+      if (!peer_valid && credits == 0 && (uncredited_beats > 0 || uncredited_until_credit)) begin
+        peer_slot = 4'(uncredited_tile.slot);
+        peer_src = 4'(uncredited_tile.source[uncredited_step]);
+        peer_row = 6'(uncredited_tile.order[uncredited_step][uncredited_tile.sent[uncredited_step]]);
+        peer_data = {16{16'h7FC0}};
+        peer_valid = 1'b1;
+        uncredited_sent++;
+        if (uncredited_beats > 0) uncredited_beats--;
+      end
+      if (peer_credit === 1'b1) uncredited_until_credit = 0;
+
       if (credits == 0) stat_peer_no_credit++;
       if (rel_valid !== 1'b1) stat_rel_idle++;
 
@@ -742,11 +810,14 @@ module rsu_tb;
     int waited;
     rdata = '0;
     completed = 0;
+    // a register reset also resets the requester, so an access that was still
+    // waiting to be raised is dropped and can't overwrite a later request
+    resets_at_start = reg_resets;
     if (!immediate) begin
       @(negedge clk_reg);
       while (!rst_reg_n || reg_ack !== 1'b0) @(negedge clk_reg);
+      if (reg_resets != resets_at_start) return;
     end
-    resets_at_start = reg_resets;
     reg_busy = 1;
     reg_we = write;
     reg_addr = address;
@@ -1379,6 +1450,7 @@ module rsu_tb;
     set_enable(1);
     rel_ready_pct = 90;
     early_pct = 60;
+    bubble_check = 1;
     for (int index = 0; index < 24; index++) begin
       int slot = random.below(10);
       void'(add_tile(slot, slot_steps[slot], slot_code[slot], DATA_RANDOM));
@@ -1402,6 +1474,8 @@ module rsu_tb;
     for (int index = 0; index < 16; index++) void'(add_tile(10 + index % 6, 1, 64'h0, DATA_STICKY));
     wait_all_done();
     reg_expect(REG_STATUS, 32'h0, "no stall or bad source under back-pressure");
+    $display("backpressure: %0d stalls of three or more cycles ended with beats waiting", bubble_events);
+    if (bubble_events == 0) error("no stall ended with beats waiting, so no bubble was checked");
     finish_test();
   endtask
 
@@ -1444,11 +1518,25 @@ module rsu_tb;
     poll_peer_stall(blocked_at, longint'(stall_limit));
     if (third.left_ingress[1] != 0) error("third early contribution taken with both staging buffers held");
 
+    // a beat without a credit while eight are held; it is lost and returns
+    // no credit, and so are those sent in every cycle until the first credit
+    if (credits != 0 || outstanding_tile.size() != PEER_CREDITS) begin
+      error($sformatf("%0d credits and %0d beats held before the uncredited beat", credits, outstanding_tile.size()));
+    end
+    uncredited_tile = third;
+    uncredited_step = 1;
+    uncredited_beats = 1;
+    while (uncredited_beats > 0) wait_core_cycles(1);
+    wait_core_cycles(50);
+    uncredited_until_credit = 1;
+
     // the writeback frees the staging buffers and everything completes
     first.send_limit[0] = BEATS;
     second.send_limit[0] = BEATS;
     third.send_limit[0] = BEATS;
     wait_all_done();
+    $display("stall_rule: %0d peer beats sent without a credit", uncredited_sent);
+    if (uncredited_sent < 2) error("no peer beat was sent without a credit");
     stall_expected = 0;
     reg_expect(REG_STATUS, STATUS_PEER_STALL, "PEER_STALL is sticky");
     reg_write(REG_STATUS, STATUS_PEER_STALL);

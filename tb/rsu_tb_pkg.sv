@@ -83,6 +83,7 @@ package rsu_tb_pkg;
     bit early[MAX_STEPS];
     longint done_at[MAX_STEPS];
     longint quiet_mark[MAX_STEPS];
+    longint all_sent_at;
 
     // release state
     bit released[BEATS];
@@ -164,6 +165,7 @@ package rsu_tb_pkg;
       end
       for (int beat = 0; beat < BEATS; beat++) released[beat] = 0;
       release_count = 0;
+      all_sent_at = -1;
     endfunction
 
     function string describe();

@@ -22,6 +22,7 @@ OWN = {
     "SCAN_SYNC_FIRST": ["place", "cts"],
     "SCAN_FROM_SOUTH": ["place"],
     "POST_CTS_SDC": ["cts"],
+    "GRT_SDC": ["grt"],
     "TC_LIB_FILES": ["views"],
     "ROUTE_PATCH_TCL": ["final"],
     "SLICE_CLOCK_INSERTION": ["cts"],

@@ -161,7 +161,11 @@ proc balance {loads reference offset master {step 20.0}} {
 
 # Each clock gate, and each buffer of the ungated flops, gets delay buffers
 # until its flops meet the slice pins plus the slice insertion, or with
-# relative set, the mean of all the branches. The delay
+# relative set, the mean of all the branches. The release FIFO entries, which
+# capture the slices' sum_ outputs, are clocked 30 ps ahead of that: in run
+# route3 they were 48.7 ps late against the slices' mean arrival at SS, and
+# needed the outputs held that long past it, which the slice's budget does
+# not give. The delay
 # that every branch needs is put ahead of the root first, so that the
 # branches share it and the derates on their own paths stay small: the
 # slowest branch is brought to 10 ps short of the wanted time. A branch that
@@ -170,8 +174,11 @@ proc balance_branches {slice_pins insertion master {step 20.0} {relative 0}} {
   set block [ord::get_db_block]
   set top_root [$block findInst top_clock]
   set branch_loads {}
+  set early_loads {}
   foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match u_release_merge.g_slice* [$inst getName]]} {
+      lappend early_loads [$inst findITerm CLK] [tree_flops [[$inst findITerm GCLK] getNet]]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
       lappend branch_loads [$inst findITerm CLK] [tree_flops [[$inst findITerm GCLK] getNet]]
     } elseif {[string match top_ungated* [$inst getName]]} {
       lappend branch_loads [$inst findITerm A] [tree_flops [[$inst findITerm Y] getNet]]
@@ -189,10 +196,12 @@ proc balance_branches {slice_pins insertion master {step 20.0} {relative 0}} {
   if {$relative} {
     set all_flops [concat {*}[dict values $branch_loads]]
     set step [balance $branch_loads $all_flops 0.0 $master $step]
+    set step [balance $early_loads $all_flops -30.0 $master $step]
     set wanted [mean_arrival $all_flops]
   } else {
     set step [balance [list [$top_root findITerm A] $slowest] $slice_pins [expr {$insertion - 10.0}] $master $step]
     set step [balance $branch_loads $slice_pins $insertion $master $step]
+    set step [balance $early_loads $slice_pins [expr {$insertion - 30.0}] $master $step]
     set wanted [expr {[mean_arrival $slice_pins] + $insertion}]
   }
   puts [format "clock branches: %d delay buffers of %.1f ps" $::clock_skew_count $step]

@@ -61,7 +61,7 @@ export CAP_MARGIN = 10
 export PLACE_DENSITY = 0.45
 export PRE_IO_PLACEMENT_TCL = flow/rsu_top/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/rsu_top/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = flow/common/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = flow/rsu_top/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = flow/rsu_top/place_repair.tcl
 export SCAN_SYNC_FIRST = u_reg_block.u_request_sync.stage1* u_reg_block.u_ack_sync.stage1*
 
@@ -70,6 +70,8 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/rsu_top/grt_pre.tcl
+export GRT_SDC = constraints/rsu_top.func.sdc
+export POST_DETAIL_ROUTE_TCL = flow/rsu_top/drt_post.tcl
 
 # clock tree
 # SLICE_CLOCK_INSERTION is the routed slice's mean clock arrival at its flops

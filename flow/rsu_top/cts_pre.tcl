@@ -89,38 +89,65 @@ proc pin_middle {pins} {
   list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
+# flops of one gate in groups at most 80 um long, cut at a gap of 20 um or
+# more where there is one, else at the middle
+proc gate_groups {pins} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap pin $pins { lindex [$pin getAvgXY] 1 }]
+  set ys [lmap pin $pins { lindex [$pin getAvgXY] 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= 80 * $micron} {
+    return [list $pins]
+  }
+  set along [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -command [list apply {{along a b} {
+    expr {[lindex [$a getAvgXY] $along] - [lindex [$b getAvgXY] $along]}
+  }} $along] $pins]
+  set places [lmap pin $sorted { lindex [$pin getAvgXY] $along }]
+  set cut 0
+  set widest 0
+  for {set index 1} {$index < [llength $places]} {incr index} {
+    set gap [expr {[lindex $places $index] - [lindex $places $index-1]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  if {$widest < 20 * $micron} {
+    set middle [expr {([lindex $places 0] + [lindex $places end]) / 2}]
+    set cut 1
+    while {[lindex $places $cut] < $middle} {
+      incr cut
+    }
+  }
+  concat [gate_groups [lrange $sorted 0 $cut-1]] [gate_groups [lrange $sorted $cut end]]
+}
+
 # clock gates
 # Each clock gate is upsized and placed in the middle of its flops. A gate
-# whose flops spread over more than 80 um is split into one copy for each
-# 80 um strip along their long side, four at most. Placed by their enable
-# logic, gates stood up to 145 um from their flops, and the widest gated
-# tree, 538 flops over 265 um behind one gate, was the slowest branch of the
-# top by about 70 ps.
+# whose flops spread over more than 80 um gets a copy for each group of them,
+# split where they lie apart or else in halves. Placed by their enable logic,
+# gates stood up to 145 um from their flops, and the widest gated tree, 538
+# flops over 265 um behind one gate, was the slowest branch of the top by
+# about 70 ps. In run route3, 80 um strips by count left one flop of
+# u_crossbar.g_slice[2] 100 um from its leaf buffer, with 90 ps of clock slew
+# at TT.
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 set gates [lmap inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set inst
 }]
+set gate_copies 0
 foreach inst $gates {
   set gated_net [[$inst findITerm GCLK] getNet]
   set flops [lmap pin [$gated_net getITerms] {
     if {![$pin isInputSignal]} continue
     set pin
   }]
-  set xs [lmap pin $flops { lindex [$pin getAvgXY] 1 }]
-  set ys [lmap pin $flops { lindex [$pin getAvgXY] 2 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set along [expr {$width >= $height ? 1 : 2}]
-  set parts [expr {min(4, max(1, int(ceil(max($width, $height) / (80.0 * $micron)))))}]
-  set sorted [lsort -command [list apply {{along a b} {
-    expr {[lindex [$a getAvgXY] $along] - [lindex [$b getAvgXY] $along]}
-  }} $along] $flops]
   $inst swapMaster $gate_master
-  for {set part 0} {$part < $parts} {incr part} {
-    set first [expr {$part * [llength $sorted] / $parts}]
-    set last [expr {($part + 1) * [llength $sorted] / $parts - 1}]
-    set strip [lrange $sorted $first $last]
+  set part 0
+  foreach group [gate_groups $flops] {
     if {$part == 0} {
       set gate $inst
     } else {
@@ -133,16 +160,19 @@ foreach inst $gates {
       set net [odb::dbNet_create $block "[$gated_net getName]_part$part"]
       $net setSigType CLOCK
       [$gate findITerm GCLK] connect $net
-      foreach pin $strip {
+      foreach pin $group {
         $pin disconnect
         $pin connect $net
       }
+      incr gate_copies
     }
-    lassign [pin_middle $strip] x y
+    lassign [pin_middle $group] x y
     $gate setLocation [expr {int($x - [$gate_master getWidth] / 2)}] [expr {int($y - [$gate_master getHeight] / 2)}]
     $gate setPlacementStatus PLACED
+    incr part
   }
 }
+puts "clock gates: [llength $gates] gates, $gate_copies copies"
 
 # enable drivers at their gates
 # A gate placed among its flops can stand far from the cell that drives its

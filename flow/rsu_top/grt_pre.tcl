@@ -50,6 +50,16 @@ puts [format "clock tree: %d delay buffers in all" [llength [lmap inst [$block g
   set inst
 }]]]
 
+# port budgets from the balanced tree
+# The SDC took its reference register at the tree stage, before the branches
+# moved. Sign-off takes the register nearest the mean arrival of the routed
+# tree, and in run route3 the flow saw about 20 ps more slack on port paths
+# than sign-off did. The SDC is read again here on global routes, so that the
+# repair below and every later stage count from a register like sign-off's.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+source $::env(GRT_SDC)
+
 # The edits above leave the estimator with nets to update, and the flow's
 # repair after its own global routing stops on that (EST-0104), so the
 # estimates are made once more here.

@@ -6,7 +6,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top logic grid
 # M1 and M2 rails feed the cells of the band, the stem and the peer region, and
-# M5 straps tie them to the upper grid and cross the top's own macros, whose
+# M5 straps tie them to the upper grid and cross the schedule table, whose
 # supply pins are on M4.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -29,13 +29,31 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# top macros
+# schedule table
 define_pdn_grid -name top_macros -voltage_domains CORE -macro \
-  -cells {fakeregfile_128x64 fakeram7_256x32} -halo {2.16 2.16 2.16 2.16}
+  -cells fakeram7_256x32 -halo {2.16 2.16 2.16 2.16}
 add_pdn_connect -grid top_macros -layers {M4 M5}
+
+# staging macros
+# Each draws about 7 mW on 8.4 by 33.6 um, at the peer region's north edge, far
+# from the bumps. They get their own wide M5 straps and two M7 pairs down from
+# the M8 straps, and M6 over them stays with the signals that cross the notch.
+# The halo is 1.08 at the sides, since at 2.16 it cut the top's M7 pair beside
+# the east macro.
+define_pdn_grid -name staging -voltage_domains CORE -macro \
+  -cells fakeregfile_128x64 -halo {1.08 2.16 1.08 2.16}
+add_pdn_stripe -grid staging -layer M5 -width 0.312 -spacing 0.072 -pitch 2.16 -offset 0.4
+add_pdn_stripe -grid staging -layer M7 -width 0.544 -spacing 0.16 -pitch 4.32 -offset 1.4 -number_of_straps 2
+add_pdn_connect -grid staging -layers {M4 M5}
+add_pdn_connect -grid staging -layers {M5 M6}
+add_pdn_connect -grid staging -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid staging -layers {M7 M8}
 
 # slices
 # Each slice brings its grid up to M5 straps, which the top's M6 straps cross.
+# The halo is 1.08 above and below. At 2.16 the band's M5 straps were cut on
+# the centre line of the VSS rail at the halo's edge, lost their vias to it,
+# and left that rail hanging from the stem's straps.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells rsu_slice \
-  -halo {2.16 2.16 2.16 2.16}
+  -halo {2.16 1.08 2.16 1.08}
 add_pdn_connect -grid slices -layers {M5 M6}

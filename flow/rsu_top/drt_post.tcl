@@ -1,0 +1,91 @@
+# Repair on the routed design
+# The repairs on global routes left misses once the top was routed (run
+# route3: setup -17.3 ps, hold -6.5 ps, 7 data pins over the slew limit). They
+# are repaired here on extracted parasitics, and detailed_route is called again
+# in this session, which keeps every wire that the repair leaves in place and
+# routes the rest. A router started anew on a routed database stops with
+# DRT-0206, so this cannot be a stage of its own.
+proc routed_figures {} {
+  set figures {}
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    lappend figures [format "%s setup %.1f ps, hold %.1f ps" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  lappend figures "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+  join $figures "; "
+}
+
+proc read_routed_parasitics {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+read_routed_parasitics 5_2_route_first
+utl::info FLW 170 "routed repair: before, [routed_figures]"
+
+set block [ord::get_db_block]
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+    incr misses
+  }
+}
+
+if {$misses} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # slew and capacitance first, with the margins that routed parasitics allow
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -end_incremental
+
+  # then timing, on the extracted parasitics
+  est::set_parasitics_src detailed_routing
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+  # New and resized cells are legalised with the rest held in place, so that
+  # few routed nets lose their wires. If they don't fit, every cell may move.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  set legal [expr {![catch {detailed_placement} message]}]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if {!$legal} {
+    utl::warn FLW 171 "routed repair: legalisation with the other cells held failed ($message), every cell may move"
+    detailed_placement
+  }
+  check_placement -verbose
+  global_route -end_incremental
+  global_connect
+
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]]} {
+      incr added
+    }
+  }
+  utl::info FLW 172 "routed repair: $added cells added, [expr {[dict size $masters] + $added - [llength [$block getInsts]]}] removed"
+
+  detailed_route {*}$::all_args
+  read_routed_parasitics 5_2_route_repaired
+  utl::info FLW 173 "routed repair: after, [routed_figures]"
+}

@@ -10,7 +10,7 @@ The design is **not signed off**, and release 1.0 has not been made. The slice i
 
 ## RTL freeze
 
-The RTL is frozen at commit b430727 (no RTL file has changed since commit ea94bba). The floorplan gives this outline:
+The RTL was frozen at commit b430727 and changed once since, for the reason recorded in runs/rsu_top-route3.rst: the writeback ingress, the peer ingress and the release output no longer let `mwb_valid`, `peer_valid` or `rel_ready` reach a clock-gate enable (doc/design_review.rst, Port paths into clock-gate enables). The commit that carries that change is the new RTL freeze. The floorplan gives this outline:
 
 | figure | value |
 |---|---|
