@@ -3,8 +3,14 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 NUM_CORES := 4
-# The top's detailed routing took twice the slice's time at four threads.
-NUM_CORES_rsu_top := 12
+# Threads of each run in make signoff on this 15-core machine. A flow run
+# repeats exactly only at the same count, so each is pinned. The slice's flow
+# runs alone, the slice's sign-off beside the top's flow, and the top's
+# sign-off beside the checks that don't read its folder.
+NUM_CORES_rsu_slice := 14
+NUM_CORES_rsu_top := 13
+SIGNOFF_THREADS_rsu_slice := 2
+SIGNOFF_THREADS_rsu_top := 12
 
 .PHONY: all
 all: slice
@@ -85,16 +91,23 @@ early-top-synth: views-slice-global
 # the project's own checks; -k so that one level's failures hide nothing
 .PHONY: signoff signoff-slice signoff-top
 signoff:
-	$(MAKE) --no-print-directory slice
-	$(MAKE) --no-print-directory views-slice
-	$(MAKE) --no-print-directory top
-	$(MAKE) --no-print-directory -k signoff-slice signoff-top checks
+	$(MAKE) --no-print-directory slice views-slice
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 2 top signoff-slice || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-top checks-beside || status=1; \
+	$(MAKE) --no-print-directory -k checks-after || status=1; \
+	exit $$status
 
 signoff-slice: $(SLICE)/final.odb
-	signoff run signoff/rsu_slice.toml -j $(NUM_CORES)
+	signoff run signoff/rsu_slice.toml -j $(SIGNOFF_THREADS_rsu_slice)
 
-signoff-top: $(TOP)/final.odb signoff-slice
-	signoff run signoff/rsu_top.toml -j $(NUM_CORES)
+# The top's sign-off reads the slice's sign-off folder, which a run of the
+# slice's sign-off empties first, so that run must be complete and newer
+# than the slice's database.
+signoff-top: $(TOP)/final.odb
+	@test build/signoff/rsu_slice/report.json -nt $(SLICE)/final.odb || \
+	  { echo "signoff-top: the slice's sign-off is missing or older than its database: make signoff-slice" >&2; false; }
+	signoff run signoff/rsu_top.toml -j $(SIGNOFF_THREADS_rsu_top)
 
 
 # continuous integration: every item above, the slice flow through global

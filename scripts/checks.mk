@@ -14,8 +14,13 @@ PYTHON ?= python3
 SLICE_PARASITICS = $(wildcard build/signoff/rsu_slice/parasitics)
 TOP_PARASITICS = $(wildcard build/signoff/rsu_top/parasitics)
 
-.PHONY: checks scan-sim-slice scan-sim-top four-state target-checks-slice target-checks-top flat-timing
-checks: four-state scan-sim-slice target-checks-slice scan-sim-top target-checks-top flat-timing
+.PHONY: checks checks-beside checks-after scan-sim-slice scan-sim-top four-state target-checks-slice target-checks-top flat-timing
+checks: checks-beside checks-after
+
+# those that read no sign-off folder of the top, and so can run beside its
+# sign-off, and those that read its extracted parasitics
+checks-beside: four-state scan-sim-slice target-checks-slice scan-sim-top
+checks-after: target-checks-top flat-timing
 
 # chain placement as the interface gives it: slice s holds chains 4s to
 # 4s+3, the top's core domain 16 to 21 and its clk_reg domain 22
