@@ -250,6 +250,13 @@ module rsu_tb;
   int bubble_events = 0;
   int uncredited_sent = 0;
 
+  // round-robin between the halves
+  bit alternation_watch = 0;
+  int alternation_owed[2];
+  int alternation_taken = 0;
+  int alternation_last_half = 0;
+  int alternation_checked = 0;
+
   // reset bookkeeping
   int core_edges_in_reset = 0;
   int core_edges_since_release = 0;
@@ -550,6 +557,23 @@ module rsu_tb;
     end
   endfunction
 
+  // The first beats after a stall were picked into the release queue while
+  // the others were still arriving, so the comparison starts after them.
+  function automatic void check_alternation();
+    int half;
+    half = int'(rel_row[0]);
+    alternation_taken++;
+    if (alternation_taken > RELEASE_QUEUE + 1 && alternation_owed[0] > 0 && alternation_owed[1] > 0) begin
+      alternation_checked++;
+      if (half == alternation_last_half) begin
+        error($sformatf("release beat %0d after the stall is of half %0d again while both halves have beats waiting",
+                        alternation_taken, half));
+      end
+    end
+    alternation_last_half = half;
+    if (alternation_owed[half] > 0) alternation_owed[half]--;
+  endfunction
+
   // per-cycle driver and monitor of the core side
 
   always @(negedge clk_core) begin
@@ -682,6 +706,7 @@ module rsu_tb;
             end
           end
           rel_stall_cycles = 0;
+          if (alternation_watch) check_alternation();
           check_release_beat();
           last_progress = cycle;
         end else begin
@@ -1441,6 +1466,68 @@ module rsu_tb;
     finish_test();
   endtask
 
+  // One single local contribution is sent up to a count of beats of each half
+  // while the release port is blocked, starting with one beat of each half.
+  // Every beat sent then fits in the release queue and the two release FIFOs
+  // of its pair, so after the stall both pairs hold beats until one runs out.
+  task automatic release_alternation(input int slot, input int first_half, input int low_beats, input int high_beats);
+    rsu_tile tile;
+    int count[2];
+    int next_row[2];
+    int half;
+    int position;
+    bit placed[BEATS];
+    int checked_before;
+
+    count[0] = low_beats;
+    count[1] = high_beats;
+    if (low_beats > RELEASE_QUEUE / 2 + MERGE_DEPTH || high_beats > RELEASE_QUEUE / 2 + MERGE_DEPTH) begin
+      fail_now("more beats of a half than the release merge holds");
+    end
+    rel_block = 1;
+    wait_core_cycles(4);
+    tile = add_tile(slot, 1, 64'h0, DATA_RANDOM);
+
+    // beat order: halves in turn, then the rest of the tile
+    next_row[0] = 0;
+    next_row[1] = 1;
+    half = first_half;
+    position = 0;
+    for (int beat = 0; beat < BEATS; beat++) placed[beat] = 0;
+    while (count[0] > 0 || count[1] > 0) begin
+      if (count[half] == 0) half = 1 - half;
+      tile.order[0][position] = next_row[half];
+      placed[next_row[half]] = 1;
+      next_row[half] += 2;
+      count[half]--;
+      position++;
+      half = 1 - half;
+    end
+    for (int row = 0; row < BEATS; row++) begin
+      if (!placed[row]) begin
+        tile.order[0][position] = row;
+        position++;
+      end
+    end
+
+    tile.send_limit[0] = low_beats + high_beats;
+    wait_sent(tile, 0, low_beats + high_beats);
+    wait_core_cycles(int'(SUPPLY_MARGIN));
+
+    alternation_owed[0] = low_beats;
+    alternation_owed[1] = high_beats;
+    alternation_taken = 0;
+    checked_before = alternation_checked;
+    alternation_watch = 1;
+    rel_block = 0;
+    while (tile.release_count < low_beats + high_beats) wait_core_cycles(1);
+    alternation_watch = 0;
+    if (alternation_checked == checked_before) error($sformatf("%s: no release beat compared for its half", tile.describe()));
+
+    tile.send_limit[0] = BEATS;
+    wait_tile(tile);
+  endtask
+
   task automatic test_backpressure();
     standard_start(0);
     stall_limit = 32'h0000_FFFF;
@@ -1473,6 +1560,15 @@ module rsu_tb;
     rel_ready_pct = 35;
     for (int index = 0; index < 16; index++) void'(add_tile(10 + index % 6, 1, 64'h0, DATA_STICKY));
     wait_all_done();
+
+    // the halves in turn after a stall
+    rel_ready_pct = 60;
+    release_alternation(10, 0, 5, 5);
+    release_alternation(11, 1, 5, 5);
+    release_alternation(12, 0, 5, 3);
+    release_alternation(13, 1, 2, 5);
+    $display("backpressure: %0d release beats compared with the half before", alternation_checked);
+
     reg_expect(REG_STATUS, 32'h0, "no stall or bad source under back-pressure");
     $display("backpressure: %0d stalls of three or more cycles ended with beats waiting", bubble_events);
     if (bubble_events == 0) error("no stall ended with beats waiting, so no bubble was checked");

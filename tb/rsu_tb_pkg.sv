@@ -12,6 +12,8 @@ package rsu_tb_pkg;
   localparam int MAX_STEPS = 16;
   localparam int BEATS = 64;
   localparam int ELEMENTS = 16;
+  localparam int MERGE_DEPTH = 4;
+  localparam int RELEASE_QUEUE = 2;
 
   // register map
   localparam bit [15:0] REG_CTRL = 16'h0000;

@@ -10,26 +10,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-proc clock_arrival {iterm} {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set latest 0.0
-  while {[$paths has_next]} {
-    set latest [expr {max($latest, [[$paths next] arrival])}]
-  }
-  $paths finish
-  return [expr {$latest * 1e12}]
-}
-
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
+source flow/common/clock_procs.tcl
 
 set flop_arrivals {}
 foreach inst [$block getInsts] {

@@ -1,4 +1,5 @@
 # clock tree procedures shared by the tree stage and global routing
+source flow/common/clock_procs.tcl
 
 # a clock buffer with its cell centred on x y, driving a new net named after
 # it with _out appended. Verilog keeps nets and instances in one name space, so
@@ -14,25 +15,6 @@ proc clock_buffer {name master x y input} {
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
   return $net
-}
-
-# The latest rising clock arrival at a pin, in ps. Reading the pin's arrival
-# property first makes the timer find arrivals up to that pin's level only,
-# which is much faster here than a full update.
-proc clock_arrival {iterm} {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  get_property $pin arrival_max_rise
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set latest 0.0
-  while {[$paths has_next]} {
-    set latest [expr {max($latest, [[$paths next] arrival])}]
-  }
-  $paths finish
-  if {$latest <= 0.0} {
-    utl::error FLW 160 "clock tree: no clock arrival at [get_full_name $pin]"
-  }
-  return [expr {$latest * 1e12}]
 }
 
 # register clock pins below a net, through buffers and clock gates
@@ -65,15 +47,6 @@ proc mean {values} {
 
 proc mean_arrival {pins} {
   mean [lmap pin $pins { clock_arrival $pin }]
-}
-
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 # delay buffers ahead of a pin, placed at the pin; a negative count takes

@@ -6,11 +6,13 @@ The reduce-scatter unit sums the local matrix unit's FP32 writeback and the peer
 
 The picture is the routed top of run route3 (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py` on build/rsu_top/final.odb): the four slices as outlines, the staging and table macros in blue, standard cells in green, the L-shaped die with its notch at the north-east. The routed slice of run route6 is in doc/images/rsu_slice_routed.png.
 
-The design is **not signed off**, and release 1.0 has not been made. The slice is signed off: run route6, built by the committed flow in build/rsu_slice, gave **SIGNOFF PASS** (29 checks) in a whole `signoff run signoff/rsu_slice.toml` on commit 1affd89 (runs/rsu_slice-route6.rst). The top's run route3 (runs/rsu_top-route3.rst), built by commit 1c17a1d's flow on route6's views and signed off on commit 70b92a0, passes every check but five: setup -17.3 ps at SS on three port paths, hold -6.5 ps at FF on five port paths, 7 data pins and 13 clock pins over their slew limits, and static IR drop (9.33% on VDD and 10.75% on VSS against 2.5%), whose cause is the top's grid. Flat timing across both levels meets skew (86.6 ps) and insertion delay (528.0 ps) but misses setup by 18.1 ps, hold by 5.6 ps and three slice port budgets. Figures below come from those runs unless a row names another.
+The design is **not signed off**, and release 1.0 has not been made. The figures below come from the last runs that reached sign-off, which were built on the RTL before its one change (see RTL freeze): the slice's run route6 gave **SIGNOFF PASS** (29 checks) in a whole `signoff run signoff/rsu_slice.toml` on commit 1affd89 (runs/rsu_slice-route6.rst), and the top's run route3 (runs/rsu_top-route3.rst), built by commit 1c17a1d's flow on route6's views and signed off on commit 70b92a0, passes every check but five: setup -17.3 ps at SS on three port paths, hold -6.5 ps at FF on five port paths, 7 data pins and 13 clock pins over their slew limits, and static IR drop (9.33% on VDD and 10.75% on VSS against 2.5%), whose cause is the top's grid. Flat timing across both levels meets skew (86.6 ps) and insertion delay (528.0 ps) but misses setup by 18.1 ps, hold by 5.6 ps and three slice port budgets.
+
+The next top run, route4 (runs/rsu_top-route4.rst), carries the RTL change and a flow change for each of those misses. It was routed clean on commit f55775e but stopped in its routed-repair hook before writing its database, so it has no sign-off; on the flow's own extraction it read setup -8.2 ps at SS and hold +0.3 ps at FF, against -17.3 ps and -6.5 ps before. Rows that name no run come from route3 and route6.
 
 ## RTL freeze
 
-The RTL was frozen at commit b430727 and changed once since, for the reason recorded in runs/rsu_top-route3.rst: the writeback ingress, the peer ingress and the release output no longer let `mwb_valid`, `peer_valid` or `rel_ready` reach a clock-gate enable (doc/design_review.rst, Port paths into clock-gate enables). The commit that carries that change is the new RTL freeze. The floorplan gives this outline:
+The RTL was frozen at commit b430727 and changed once since, for the reason recorded in runs/rsu_top-route3.rst: the writeback ingress, the peer ingress and the release output no longer let `mwb_valid`, `peer_valid` or `rel_ready` reach a clock-gate enable (doc/design_review.rst, Port paths into clock-gate enables). Commit f55775e carries that change and is the new RTL freeze. The floorplan gives this outline:
 
 | figure | value |
 |---|---|
@@ -47,7 +49,8 @@ The RTL was frozen at commit b430727 and changed once since, for the reason reco
 ## Closed
 
 - Specification, interface, integration notes and review table (doc/), the Python reference model and two Murphi models (`make model`, outside CI).
-- Full RTL of both levels, frozen; the top-level testbench (12 runs, all passing), with line and branch coverage at 100% at both levels; the project's own tests (`make test`).
+- Full RTL of both levels, frozen at commit f55775e; the top-level testbench (12 runs, all passing), with line and branch coverage at 100% at both levels; the project's own tests (`make test`).
+- No valid or ready input of the unit reaches a clock-gate enable or more than 16 registers: the writeback and peer ingresses clock the free entry at their write pointer, and the release output is a two-entry queue (design review, Port paths into clock-gate enables, worked case by case before the RTL). The top's global placement stage checks both rules (it fails on route3's netlist). On that RTL the bench passes 16 of 16 items with 100% of lines and branches, the mutants 30 of 30 and 18 of 20 in control (the two known survivors), the four-state simulation with idle inputs at 0 and unknown, and `make test-latency` (10 cycles); new bench checks cover a peer beat without a credit, no bubble after a release stall and the release merge's round-robin, each seen to fail on a copy of the RTL that breaks it (tests/README.rst).
 - The slice from RTL to GDS (run route6) with the committed flow, its grid ties made with the grid and no route patch stage at either level: a whole sign-off run from build/rsu_slice on commit 1affd89 gave SIGNOFF PASS (29 checks), and its shift simulation and target checks pass.
 - The top from RTL to GDS on route6's views (run route3): clock-gate enable drivers copied beside far gates, leaf buffers moved to their flops, the branches balanced again on global routes. Against route2 it passes the flat skew (86.6 ps against 101.8) and the slice's clock pins are within 23 ps; its sign-off passes equivalence, RTL and gate-level simulation, power, routing, LVS, DRC and the die-area goal, and its shift simulation through all 23 chains and target checks pass.
 - `make handoff` writes both levels' views from route3 and route6 in about 13 minutes without a flow stage: the top's GDS with the slice cell defined once and placed four times, abstract LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF at each corner and the SDC of each mode, with a manifest of checksums (doc/handoff.rst).
@@ -57,15 +60,17 @@ The RTL was frozen at commit b430727 and changed once since, for the reason reco
 
 ## Open
 
-- The top's sign-off (run route3, signoff/pending): setup -17.3 ps at SS on 3 endpoints (`mwb_valid` into two clock-gate enables of `u_wb_ingress.g_entry[1]`, `rel_ready` into `u_release_merge.fill_q[11]`); hold -6.5 ps at FF on 5 port paths; 7 data pins over the 320 ps slew limit (worst 355.6 ps); clock-pin slew at TT 90.0 ps against 60 ps on 13 pins (`u_crossbar.g_slice[2].op_q[1]`; route2 113.5 ps); static IR drop. A repair stage on the routed database closed setup, hold and slew on route2's extracted parasitics (+7.7 ps, +10.0 ps, no slew miss), but its detailed routing could not be held to the changed nets and costs a whole detailed route, so it is not in the flow (runs/rsu_top-route3.rst).
-- Static IR drop: the top's grid is at fault. The band's M5 straps stop on the centre line of the VSS rail at the slices' halo edge, so the rows at y = 180.36 and 212.76 um hang from the stem's straps (75 mV in route3), and the staging macros have thin M5 straps. A grid with a 1.08 um slice halo above and below and a grid of its own over the staging macros (wide M5, two M7 pairs) read 1.65% (VDD) and 2.38% (VSS) in the own check on a copy of route2's database with the grid built again; it needs a run from the floorplan.
-- Slice port budgets as written: the scan ports' outside part (625.1 ps against 300) holds the top's own scan-in budget and its wire, and the `sum_` outputs' outside hold part is below 0 because the release FIFO registers are clocked after the slice's mean arrival (the paths meet hold flat only through the slice's clock-to-output). The budget table or the top's clocking of those registers must change.
-- Release 1.0 (one `make signoff` from a clean checkout, `signoff run --release` at both levels and `make handoff`) has not been run: it rebuilds both levels and takes about 7.5 hours at today's thread counts, and the top is not yet signed off.
+- The top is not signed off. Route3's five misses (signoff/pending) stand until a run of the changed RTL and flow reaches sign-off. Route4, the first such run, was routed clean but lost its database in the routed-repair hook (a setting that the route stage does not see); on the flow's own extraction, before that repair, it read setup -8.2 ps at SS, hold +0.3 ps at FF and one slew miss (runs/rsu_top-route4.rst). The global route's repair now works to 20 ps of setup and hold, from route4's measured loss of 13.2 and 9.7 ps on the way to the routed design.
+- Repair on the routed database, third way: the detailed-route stage's own hook repairs hold, slew and capacitance on extracted parasitics and calls the router again in the same session, which keeps the untouched wires. On the platform's small example design it ran clean, but the second route took a third of the first one's time with no edit at all, and setup repair in that session crashed the tool (signal 11 in the router's pin access). So setup is left to the global route's margin, and the hook runs only on a hold, slew or capacitance miss.
+- Static IR drop: the corrected top grid (1.08 um slice halo above and below, a grid of its own over the staging macros) is in the flow since route4, and has been read only by the own check on a copy of route2's database (1.65% VDD, 2.38% VSS). Whether sign-off's worst node then still lies at the points where the solver draws each slice's current is not yet known.
+- Slice port budgets: the specification's Budgets table now gives the slice's scan ports 650 ps outside in the functional mode and 3,400 ps in scan shift, from the top's own scan-port budget and about 300 ps of its wire, and the slice's SDCs follow it; no slice run has been built with them yet. The top's release FIFO registers are balanced 30 ps ahead of the other top flops (route4's flow), so that the `sum_` outputs need no hold past the slices' mean arrival; not yet measured flat.
+- `make signoff` now pins the threads of each run (the slice's flow alone at 14, the top's flow at 13 beside the slice's sign-off, the top's sign-off at 12 beside the checks that don't read it), so that it fits one session: not yet timed from a clean checkout. Route4's stages at 12 threads took 2 min for synthesis and the floorplan, 16 min for placement, 16 min for the tree, 22 min for global routing and 1 h 53 min for detailed routing.
+- Release 1.0 (one `make signoff` from a clean checkout, `signoff run --release` at both levels and `make handoff`) has not been run.
 - Two mutant survivors at the top, both stuck-at-1 on `u_release_merge.filled_q`, can't be caught: the two slices of a pair always hold the same number of release beats, and the merge uses only the AND of their flags. The prover treats the slices as black boxes and so can't set them aside. At the slice, survivor 92 (`g_bank[1].u_write_queue.ram_write` stuck at 1) turns a bank-1 read into a write of a word that is read again only after its own write-back or a first step's plain write, so no output can show it.
 - The sustained figure holds for rows sent in order with alternating halves. With halves in random order the crossbar's half conflicts bound the rate near 75% (the specification, Throughput).
 - The bench judges that a local step has ended by a margin of 32 quiet cycles, because no port shows that event. A wrong guess can only cause a false stall, never hide a fault.
-- The slice's mutant 91 test judges lost cycles against the specification's Pipeline rule (read first, one write waiting), which the interface chapter does not state.
-- Duplicates left: the top's scan stitching repeats part of flow/common/scan_stitch.tcl and its synchroniser rule; `clock_arrival` in flow/rsu_top/clock_tree.tcl repeats the slice's in flow/rsu_slice/cts_post.tcl; the SPEF annotation walk in flow/common/handoff_check.tcl repeats one in scripts/flat_timing.tcl.
+- The slice's mutant 91 test judges lost cycles against the specification's Pipeline rule (read first, one write waiting), which the interface chapter does not state. The bench's no-bubble check after a release stall comes from the design review's case 2, not from the interface chapter, and it met its case only twice in its run.
+- Duplicates left: the top's scan stitching repeats part of flow/common/scan_stitch.tcl and its synchroniser rule; the SPEF annotation walk in flow/common/handoff_check.tcl repeats one in scripts/flat_timing.tcl.
 
 ## Building and testing
 
