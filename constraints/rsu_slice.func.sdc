@@ -44,9 +44,13 @@ set_output_delay {*}$outside -min 0 $boundary_outputs
 
 # scan
 # The top's own scan ports take 30% of the period, and its buffers and wire
-# to the slice pins about 300 ps more, so the slice's scan ports get 650 ps
-# outside, as the other boundary ports do.
-set_input_delay {*}$outside -max 650 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+# to the slice pins about 300 ps more, so the slice's chain ports get 650 ps
+# outside, as the other boundary ports do. scan_en keeps 30%: the flow times
+# it in this mode to every SE pin, and it changes only between shift and
+# capture.
+set_input_delay {*}$outside -max 300 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 650 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 650 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -598,6 +598,8 @@ Static drop is held to 3% per rail at the typical corner (0.7 V), 21 mV. The dro
 
 The macro figures are the customer's estimates and the cell figures are planned, so the unit is expected to draw about 160 mW, 230 mA at 0.7 V. A slice draws about 36 mW, about 1.7 W/mm2 over its outline. The measured power of each level is recorded in runs/.
 
+The slice grid's halo is 2.16 um at the sides and 1.08 um above and below each slice, so that the band's M5 straps end on the slice's edge rows and keep their vias to the VSS rails there. With 2.16 um all round (run route3) they stopped on the centre line of the VSS rail at the halo's edge, and the rows at y = 180.36 and 212.76 um hung from the stem's straps. The staging macros have a grid of their own, with M5 straps of 0.312 um at a pitch of 2.16 um over their M4 pins and two M7 pairs down from the M8 straps, since each draws about 7 mW at the north edge of the peer region. The own IR check (``make ir-hierarchy``, each slice drawn at the top's vias over its pins) read the top's part at 3.73% (VDD) and 10.79% (VSS) on route3, and 1.65% and 2.38% on a copy of run route2's database with this grid built in its place. The first run built with it (route4) has not reached sign-off.
+
 The top is fed from bumps on a pitch of 50 um or less for each rail, which at 50 um gives about 54 bumps a rail over the outline and about 4.3 mA a bump. Each bump is modelled as feed points on the straps under its pad, not over every strap. The top's IR analysis takes each slice's power from the slice's own sign-off run and draws it at the slice's supply pins, which is the default for a hardened block. The slices' SRAMs and cells therefore load the top grid in full.
 
 Budgets
@@ -658,6 +660,10 @@ The slice port budgets count from the mean clock arrival at the slice's register
      - functional
      - 500 ps, minimum 0
      - 470 ps to the registers that it resets
+   * - ``scan_en``
+     - functional
+     - 30% of the period, minimum 0
+     - the rest of the period
    * - ``scan_`` ports
      - functional
      - 650 ps, minimum 0
@@ -671,7 +677,7 @@ The slice port budgets count from the mean clock arrival at the slice's register
      - 30% of the period, minimum 0
      - the rest of the period
 
-The top's share covers the register's clock-to-output and about 145 um of wire from the crossbar register, or to the release FIFOs. The slice's share covers the short path between the pin and its register at the port edge. ``rst_sync_n`` fans out to the slice's control registers, so it gets more of the cycle inside. In scan shift only the chains matter, and every port gets 30% of the 10 ns period outside. The top's own scan ports take that share ahead of its buffers and wire to the slice pins, about 300 ps (run route2), so the slice's scan ports get 3,400 ps outside in scan shift and 650 ps in the functional mode. The rest of the period is the period less the outside budget and the 30 ps setup uncertainty. The slice's constraints give the outside figures as its input and output delays, counted from its register nearest the mean arrival. The port budgets of the unit are given in Integration notes, Port timing.
+The top's share covers the register's clock-to-output and about 145 um of wire from the crossbar register, or to the release FIFOs. The slice's share covers the short path between the pin and its register at the port edge. ``rst_sync_n`` fans out to the slice's control registers, so it gets more of the cycle inside. In scan shift only the chains matter, and every port gets 30% of the 10 ns period outside. The top's own scan ports take that share ahead of its buffers and wire to the slice pins, about 300 ps (run route2), so the slice's scan ports get 3,400 ps outside in scan shift and its chain ports 650 ps in the functional mode. ``scan_en`` keeps 30% in the functional mode, because the flow times it there to every SE pin and it changes only between shift and capture. The rest of the period is the period less the outside budget and the 30 ps setup uncertainty. The slice's constraints give the outside figures as its input and output delays, counted from its register nearest the mean arrival. The port budgets of the unit are given in Integration notes, Port timing.
 
 A boundary path is split at the slice pin. On the launching side, the part runs from the mean arrival at the slice's registers to the data's latest arrival at the pin. The capturing side takes what the period, less the setup uncertainty and the path's slack, leaves after that. It holds the path from the pin to the register, the register's setup time and the amount by which the register is clocked before the mean. The top is the launching side of a slice input and the capturing side of an output. For hold, the launching part is the data's earliest arrival at the pin less the mean arrival, and the capturing part is the hold slack less the launching part. Both must be at least 0. An input therefore must not change at the slice pin before the mean arrival, and an output may change there from the mean arrival on, so that each side meets hold on its own.
 

@@ -89,9 +89,9 @@ Flow figures
 The routed figures were read in the detailed-route session, on the flow's
 own extraction with both corners loaded, and are not sign-off's. Against the
 global route, setup lost 13.2 ps and hold 9.7 ps on the way to the routed
-design. The global route's repair now works to 20 ps on both
-(``grt_pre.tcl``); that repair was run once more from route4's tree database
-in a scratch folder (below), with the rest of the flow unchanged.
+design. The global route's repair now works to 20 ps of setup
+(``grt_pre.tcl``); that repair was tried from route4's tree database in a
+scratch folder (below).
 
 Repair in the detailed-route session
 ------------------------------------
@@ -133,9 +133,19 @@ Margins on global routes
 ------------------------
 
 The global-route stage was run once more from route4's tree database in a
-scratch folder with the repair margins at 20 ps (``grt_pre.tcl``):
+scratch folder with both repair margins at 20 ps. Setup repair reached
++2.6 ps, 9 endpoints short of the margin, all of them ``rel_data`` outputs,
+whose path runs from the release queue's read pointer through the select of
+267 outputs. Hold repair then stalled at 8.3 ps on a scan input
+(``u_sequencer.advanced_q[15]/SI``) that the setup margin bounds, adding
+buffers without gain, and was stopped. The committed hook sets the setup
+margin to 20 ps and leaves hold at 10 ps, which a routed hold miss then
+meets in the detailed-route stage.
 
-GRT20
+So the release outputs are the next setup limit of the top: on global routes
+they stand about 3 ps above zero, and route4 lost 13 ps on the way to the
+routed design. The read pointer needs copies that synthesis keeps apart, or
+the queue's clock branch an earlier arrival; neither is in the flow yet.
 
 Not run
 -------

@@ -21,10 +21,11 @@ cts1,rsu_top,clock tree and global route (trunk by script; official run),-115.5,
 signoff2,rsu_slice,GDS; whole sign-off run SIGNOFF PASS,13.8,0.0,4.1,0,0,4638,30479,rsu_slice-signoff1.rst
 route1,rsu_top,GDS; whole sign-off run: setup met; equiv/rtl/gatesim/power/ir (one wrong macro input) and routing/lvs (seven pins on straps) fail and are mended by the route patch stage; hold at one scan input and slew open,1.3,0.0,-8.4,0,0,6093,39317,rsu_top-route1.rst
 eco1,rsu_top,route ECO trial on route1's routed database (stopped in detailed routing),12.7,,20.4,,,,,rsu_top-route2.rst
-route2,rsu_top,GDS; whole sign-off run with --record: equiv/rtl/gatesim/power/routing/lvs/drc pass; setup at two port paths, hold at two ports, slew and IR open,-21.4,,-3.1,0,0,5913,39382,rsu_top-route2.rst
+route2,rsu_top,"GDS; whole sign-off run with --record: equiv/rtl/gatesim/power/routing/lvs/drc pass; setup at two port paths, hold at two ports, slew and IR open",-21.4,,-3.1,0,0,5913,39382,rsu_top-route2.rst
 t3,rsu_top,global route trial from route2's placement (leaf buffers moved to their flops),-43.8,-1965.4,10.0,,,,,rsu_top-route2.rst
 t4,rsu_top,global route trial from route2's placement (t3 and clock gates split by 32 flops),-32.2,-1010.2,8.7,,,,,rsu_top-route2.rst
 route6,rsu_slice,GDS; grid ties in the grid stage; whole sign-off run: all but record pass,12.6,0.0,5.8,0,0,4837,35135,rsu_slice-route6.rst
 eco2-7,rsu_top,route ECO trials on route2's routed database (repair met on extracted parasitics; detailed routing redid the whole design and was stopped),7.7,,10.0,,,,,rsu_top-route3.rst
-route3,rsu_top,GDS on slice route6; whole sign-off run with --record: all pass but setup at three port paths, hold at five ports, slew and IR,-17.3,,-6.5,0,0,,,rsu_top-route3.rst
+route3,rsu_top,"GDS on slice route6; whole sign-off run with --record: all pass but setup at three port paths, hold at five ports, slew and IR",-17.3,,-6.5,0,0,,,rsu_top-route3.rst
 signoff2,rsu_slice,whole sign-off run of route6 from build/rsu_slice on commit 1affd89: SIGNOFF PASS (29 checks),12.6,0.0,5.8,0,0,4837,,rsu_slice-route6.rst
+route4,rsu_top,detailed route on slice route6 (12 threads): 0 violations; stopped in the routed-repair hook before its database was written; figures from the flow's extraction in that session,-8.2,,0.3,0,0,,,rsu_top-route4.rst

@@ -60,13 +60,14 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 source $::env(GRT_SDC)
 
-# repair margins on global routes
+# setup margin on global routes
 # In run route4 the flow's repair met its margins on global routes (setup
 # +5.0 ps, hold +10.0 ps), and the routed design read setup -8.2 ps at SS
 # and hold +0.3 ps at FF on extracted parasitics. The repair after this hook
-# therefore works to 20 ps on both.
+# therefore works to 20 ps of setup. Hold keeps its 10 ps: at 20 ps the
+# repair stalled at 8.3 ps on a scan input that the setup margin bounds, and
+# a routed hold miss is repaired in the detailed-route stage.
 set ::env(SETUP_SLACK_MARGIN) 20
-set ::env(HOLD_SLACK_MARGIN) 20
 
 # The edits above leave the estimator with nets to update, and the flow's
 # repair after its own global routing stops on that (EST-0104), so the

@@ -60,7 +60,7 @@ The RTL was frozen at commit b430727 and changed once since, for the reason reco
 
 ## Open
 
-- The top is not signed off. Route3's five misses (signoff/pending) stand until a run of the changed RTL and flow reaches sign-off. Route4, the first such run, was routed clean but lost its database in the routed-repair hook (a setting that the route stage does not see); on the flow's own extraction, before that repair, it read setup -8.2 ps at SS, hold +0.3 ps at FF and one slew miss (runs/rsu_top-route4.rst). The global route's repair now works to 20 ps of setup and hold, from route4's measured loss of 13.2 and 9.7 ps on the way to the routed design.
+- The top is not signed off. Route3's five misses (signoff/pending) stand until a run of the changed RTL and flow reaches sign-off. Route4, the first such run, was routed clean but lost its database in the routed-repair hook (a setting that the route stage does not see); on the flow's own extraction, before that repair, it read setup -8.2 ps at SS, hold +0.3 ps at FF and one slew miss (runs/rsu_top-route4.rst). The global route's repair now works to 20 ps of setup, from route4's measured loss of 13.2 ps on the way to the routed design; in a trial from route4's tree it reached only +2.6 ps on 9 `rel_data` outputs, whose path runs from the release queue's read pointer through the select of 267 outputs, so these outputs are the top's next setup limit (runs/rsu_top-route4.rst).
 - Repair on the routed database, third way: the detailed-route stage's own hook repairs hold, slew and capacitance on extracted parasitics and calls the router again in the same session, which keeps the untouched wires. On the platform's small example design it ran clean, but the second route took a third of the first one's time with no edit at all, and setup repair in that session crashed the tool (signal 11 in the router's pin access). So setup is left to the global route's margin, and the hook runs only on a hold, slew or capacitance miss.
 - Static IR drop: the corrected top grid (1.08 um slice halo above and below, a grid of its own over the staging macros) is in the flow since route4, and has been read only by the own check on a copy of route2's database (1.65% VDD, 2.38% VSS). Whether sign-off's worst node then still lies at the points where the solver draws each slice's current is not yet known.
 - Slice port budgets: the specification's Budgets table now gives the slice's scan ports 650 ps outside in the functional mode and 3,400 ps in scan shift, from the top's own scan-port budget and about 300 ps of its wire, and the slice's SDCs follow it; no slice run has been built with them yet. The top's release FIFO registers are balanced 30 ps ahead of the other top flops (route4's flow), so that the `sum_` outputs need no hold past the slices' mean arrival; not yet measured flat.
