@@ -63,7 +63,7 @@ The RTL was frozen at commit b430727 and changed once since, for the reason reco
 - The top is not signed off. Route3's five misses (signoff/pending) stand until a run of the changed RTL and flow reaches sign-off. Route4, the first such run, was routed clean but lost its database in the routed-repair hook (a setting that the route stage does not see); on the flow's own extraction, before that repair, it read setup -8.2 ps at SS, hold +0.3 ps at FF and one slew miss (runs/rsu_top-route4.rst). The global route's repair now works to 20 ps of setup, from route4's measured loss of 13.2 ps on the way to the routed design; in a trial from route4's tree it reached only +2.6 ps on 9 `rel_data` outputs, whose path runs from the release queue's read pointer through the select of 267 outputs, so these outputs are the top's next setup limit (runs/rsu_top-route4.rst).
 - Repair on the routed database, third way: the detailed-route stage's own hook repairs hold, slew and capacitance on extracted parasitics and calls the router again in the same session, which keeps the untouched wires. On the platform's small example design it ran clean, but the second route took a third of the first one's time with no edit at all, and setup repair in that session crashed the tool (signal 11 in the router's pin access). So setup is left to the global route's margin, and the hook runs only on a hold, slew or capacitance miss.
 - Static IR drop: the corrected top grid (1.08 um slice halo above and below, a grid of its own over the staging macros) is in the flow since route4, and has been read only by the own check on a copy of route2's database (1.65% VDD, 2.38% VSS). Whether sign-off's worst node then still lies at the points where the solver draws each slice's current is not yet known.
-- Slice port budgets: the specification's Budgets table now gives the slice's scan ports 650 ps outside in the functional mode and 3,400 ps in scan shift, from the top's own scan-port budget and about 300 ps of its wire, and the slice's SDCs follow it; no slice run has been built with them yet. The top's release FIFO registers are balanced 30 ps ahead of the other top flops (route4's flow), so that the `sum_` outputs need no hold past the slices' mean arrival; not yet measured flat.
+- Slice port budgets: the specification's Budgets table now gives the slice's chain ports 650 ps outside in the functional mode and 3,400 ps in scan shift, from the top's own scan-port budget and about 300 ps of its wire (`scan_en` keeps 30%), and the slice's SDCs follow it; no slice run has been built with them yet. `make flat-timing` on route3 and route6 against the new table (this session) finds the table and both SDCs in agreement on all 419 ports and the scan rows met; the `sum_` outputs' outside hold part still misses there (-57.3 ps SS, -25.0 ps FF). The top's release FIFO registers are balanced 30 ps ahead of the other top flops (route4's flow), so that the `sum_` outputs need no hold past the slices' mean arrival; not yet measured flat.
 - `make signoff` now pins the threads of each run (the slice's flow alone at 14, the top's flow at 13 beside the slice's sign-off, the top's sign-off at 12 beside the checks that don't read it), so that it fits one session: not yet timed from a clean checkout. Route4's stages at 12 threads took 2 min for synthesis and the floorplan, 16 min for placement, 16 min for the tree, 22 min for global routing and 1 h 53 min for detailed routing.
 - Release 1.0 (one `make signoff` from a clean checkout, `signoff run --release` at both levels and `make handoff`) has not been run.
 - Two mutant survivors at the top, both stuck-at-1 on `u_release_merge.filled_q`, can't be caught: the two slices of a pair always hold the same number of release beats, and the merge uses only the AND of their flags. The prover treats the slices as black boxes and so can't set them aside. At the slice, survivor 92 (`g_bank[1].u_write_queue.ram_write` stuck at 1) turns a bank-1 read into a write of a word that is read again only after its own write-back or a first step's plain write, so no output can show it.
@@ -78,9 +78,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-From a clean clone of commit 1affd89 with an empty HOME it passed (coverage included) in about 22 minutes on 15 cores that were also running a detailed route. It runs the project's tests (`make test`), the bench, mutants and coverage at the top (`signoff run signoff/rsu_top.toml --only lock,design,bench,mutants,coverage`), the bench at the slice, the slice flow through global placement with its floorplan and scan check (`scripts/check_floorplan.tcl`) and early sign-off, and the top's early sign-off on its synthesised netlist.
+From a clean clone of commit 91bcf89 with an empty HOME it passed (coverage and mutants included) in about 18 minutes on 15 cores that were also running a slice flow. It runs the project's tests (`make test`), the bench, mutants and coverage at the top (`signoff run signoff/rsu_top.toml --only lock,design,bench,mutants,coverage`), the bench at the slice, the slice flow through global placement with its floorplan and scan check (`scripts/check_floorplan.tcl`) and early sign-off, and the top's early sign-off on its synthesised netlist.
 
-`make signoff` rebuilds both levels to GDS, writes the slice's views, and runs the sign-off command at each level (slice first) and the project's checks (`make checks`). It takes hours and runs outside CI. Other targets: `make slice` and `make top` (to GDS), `make views-slice`, `make place-slice`, `make place-top` (each stage saves its database under build/ and reruns only when its inputs change), `make model`, `make checks` (scan shift simulation, four-state simulation, target checks, flat timing), `make ir-hierarchy`, `make handoff`, `make count-slice-lanes`.
+`make signoff` rebuilds both levels to GDS, writes the slice's views, and runs the sign-off command at each level and the project's checks (`make checks`), with the thread count of each run pinned in the Makefile: the slice's flow alone, then the top's flow beside the slice's sign-off, then the top's sign-off beside the checks that don't read its folder (`make checks-beside`), then flat timing and the top's target checks (`make checks-after`). It takes hours and runs outside CI. Other targets: `make slice` and `make top` (to GDS), `make views-slice`, `make place-slice`, `make place-top` (each stage saves its database under build/ and reruns only when its inputs change), `make model`, `make checks` (scan shift simulation, four-state simulation, target checks, flat timing), `make ir-hierarchy`, `make handoff`, `make count-slice-lanes`.
 
 Tools needed, used where they are installed: the `signoff` command (the project's sign-off, read with `signoff help`), OpenROAD-flow-scripts with its ASAP7 platform ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout's Python module ($PYTHON_EXE), jq and Python 3, and rumur for `make model`. build/ holds every run and is not committed.
 
