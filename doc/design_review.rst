@@ -191,4 +191,4 @@ The proposed change to the writeback ingress, the peer ingress and the release o
      - Keep the multiplexer. Amend Interface, Ports and the release merge row of Specification, Top level to allow an output driven from a two-input multiplexer of registers with a registered select. Keep copies of ``out_read_q`` that each select at most about 32 outputs, all reset to 0 and toggled on ``out_pop``.
      - ``rel_`` output setup and hold at SS and FF in ``make flat-timing``, the sign-off port budget and port skew checks (43.6 ps against 50 in route3, now taken over both entries), ``+test=backpressure`` for the held values
 
-The RTL follows the review. The fix of case 12 is taken: the peer ingress counts only accepted beats, and a beat sent without a credit while eight are held is dropped without a credit. For case 13 the multiplexer stays, and Interface, Ports and the unit table of the specification say so. The copies of ``out_read_q`` were left to the flow, which buffers the select net of the 267 outputs. In run route4 those outputs then stood about 3 ps above zero on global routes, the least of the top, so the copies are still to be made, held apart in synthesis. The global placement stage of the top checks the rule: it walks the cone of every clock-gate enable back to registers and ports, and counts the registers that each valid or ready input reaches, which must be 16 at most. On the netlist of run route3 it fails (``mwb_valid``, ``peer_valid`` and ``rel_ready`` reach the enables of 2, 8 and 1 gates, and ``peer_valid`` and ``rel_ready`` reach 21 and 136 registers). With the change no input reaches an enable, and ``mwb_valid``, ``peer_valid``, ``reg_req`` and ``rel_ready`` reach 4, 14, 1 and 6 registers.
+The RTL follows the review. The fix of case 12 is taken: the peer ingress counts only accepted beats, and a beat sent without a credit while eight are held is dropped without a credit. For case 13 the multiplexer stays, and Interface, Ports and the unit table of the specification say so. The copies of ``out_read_q`` were first left to the flow, which buffers the select net of the 267 outputs. In run route4 those outputs then stood about 3 ps above zero on global routes, the least of the top, so the read pointer now has eight copies, each selecting 32 bits of ``rel_data`` (copy 0 also the tags and ``rel_last``). Synthesis keeps all eight, since each copy toggles from its own output. The global placement stage of the top checks the rule: it walks the cone of every clock-gate enable back to registers and ports, and counts the registers that each valid or ready input reaches, which must be 16 at most. On the netlist of run route3 it fails (``mwb_valid``, ``peer_valid`` and ``rel_ready`` reach the enables of 2, 8 and 1 gates, and ``peer_valid`` and ``rel_ready`` reach 21 and 136 registers). With the change no input reaches an enable, and ``mwb_valid``, ``peer_valid``, ``reg_req`` and ``rel_ready`` reach 4, 14, 1 and 6 registers.

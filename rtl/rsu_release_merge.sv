@@ -223,7 +223,7 @@ module rsu_release_merge (
   logic [1:0][5:0]   out_row;
   logic [1:0]        out_last;
   logic              out_write_q;
-  logic              out_read_q;
+  logic [7:0]        out_read_q;
   logic [1:0]        out_fill_q;
   logic              out_valid_q;
   logic              out_pop;
@@ -262,25 +262,31 @@ module rsu_release_merge (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_write_q <= 1'b0;
-      out_read_q <= 1'b0;
+      out_read_q <= '0;
       out_fill_q <= '0;
       out_room_q <= 1'b1;
       out_valid_q <= 1'b0;
     end else begin
       out_write_q <= out_write_q ^ load;
-      out_read_q <= out_read_q ^ out_pop;
+      out_read_q <= out_read_q ^ {8{out_pop}};
       out_fill_q <= out_fill_next;
       out_room_q <= (out_fill_next != 2'd2);
       out_valid_q <= (out_fill_next != 2'd0);
     end
   end
 
+  // The read pointer has a copy for each 32 bits of rel_data, so that no
+  // select net drives all 267 outputs.
   assign rel_valid = out_valid_q;
-  assign rel_data = out_data[out_read_q];
-  assign rel_slot = out_slot[out_read_q];
-  assign rel_row = out_row[out_read_q];
+
+  for (genvar k = 0; k < 8; k++) begin : g_select
+    assign rel_data[32*k +: 32] = out_read_q[k] ? out_data[1][32*k +: 32] : out_data[0][32*k +: 32];
+  end
+
+  assign rel_slot = out_read_q[0] ? out_slot[1] : out_slot[0];
+  assign rel_row = out_read_q[0] ? out_row[1] : out_row[0];
   // an idle entry holds whatever it last captured, so rel_last is qualified
-  assign rel_last = out_valid_q & out_last[out_read_q];
+  assign rel_last = out_valid_q & (out_read_q[0] ? out_last[1] : out_last[0]);
 
   // tile completion
   always_ff @(posedge clk) begin

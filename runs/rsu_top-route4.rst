@@ -144,8 +144,9 @@ meets in the detailed-route stage.
 
 So the release outputs are the next setup limit of the top: on global routes
 they stand about 3 ps above zero, and route4 lost 13 ps on the way to the
-routed design. The read pointer needs copies that synthesis keeps apart, or
-the queue's clock branch an earlier arrival; neither is in the flow yet.
+routed design. After this run the read pointer got eight copies, each
+selecting 32 bits of ``rel_data``, which synthesis keeps apart; no layout run
+has them yet.
 
 Not run
 -------

@@ -60,11 +60,11 @@ The RTL was frozen at commit b430727 and changed once since, for the reason reco
 
 ## Open
 
-- The top is not signed off. Route3's five misses (signoff/pending) stand until a run of the changed RTL and flow reaches sign-off. Route4, the first such run, was routed clean but lost its database in the routed-repair hook (a setting that the route stage does not see); on the flow's own extraction, before that repair, it read setup -8.2 ps at SS, hold +0.3 ps at FF and one slew miss (runs/rsu_top-route4.rst). The global route's repair now works to 20 ps of setup, from route4's measured loss of 13.2 ps on the way to the routed design; in a trial from route4's tree it reached only +2.6 ps on 9 `rel_data` outputs, whose path runs from the release queue's read pointer through the select of 267 outputs, so these outputs are the top's next setup limit (runs/rsu_top-route4.rst).
+- The top is not signed off. Route3's five misses (signoff/pending) stand until a run of the changed RTL and flow reaches sign-off. Route4, the first such run, was routed clean but lost its database in the routed-repair hook (a setting that the route stage does not see); on the flow's own extraction, before that repair, it read setup -8.2 ps at SS, hold +0.3 ps at FF and one slew miss (runs/rsu_top-route4.rst). The global route's repair now works to 20 ps of setup, from route4's measured loss of 13.2 ps on the way to the routed design; in a trial from route4's tree it reached only +2.6 ps on 9 `rel_data` outputs, whose path runs from the release queue's read pointer through the select of 267 outputs, so these outputs are the top's next setup limit (runs/rsu_top-route4.rst). The release queue's read pointer now has eight copies, each selecting 32 bits of `rel_data`; no layout run has them yet.
 - Repair on the routed database, third way: the detailed-route stage's own hook repairs hold, slew and capacitance on extracted parasitics and calls the router again in the same session, which keeps the untouched wires. On the platform's small example design it ran clean, but the second route took a third of the first one's time with no edit at all, and setup repair in that session crashed the tool (signal 11 in the router's pin access). So setup is left to the global route's margin, and the hook runs only on a hold, slew or capacitance miss.
 - Static IR drop: the corrected top grid (1.08 um slice halo above and below, a grid of its own over the staging macros) is in the flow since route4, and has been read only by the own check on a copy of route2's database (1.65% VDD, 2.38% VSS). Whether sign-off's worst node then still lies at the points where the solver draws each slice's current is not yet known.
 - Slice port budgets: the specification's Budgets table now gives the slice's chain ports 650 ps outside in the functional mode and 3,400 ps in scan shift, from the top's own scan-port budget and about 300 ps of its wire (`scan_en` keeps 30%), and the slice's SDCs follow it; no slice run has been built with them yet. `make flat-timing` on route3 and route6 against the new table (this session) finds the table and both SDCs in agreement on all 419 ports and the scan rows met; the `sum_` outputs' outside hold part still misses there (-57.3 ps SS, -25.0 ps FF). The top's release FIFO registers are balanced 30 ps ahead of the other top flops (route4's flow), so that the `sum_` outputs need no hold past the slices' mean arrival; not yet measured flat.
-- `make signoff` now pins the threads of each run (the slice's flow alone at 14, the top's flow at 13 beside the slice's sign-off, the top's sign-off at 12 beside the checks that don't read it), so that it fits one session: not yet timed from a clean checkout. Route4's stages at 12 threads took 2 min for synthesis and the floorplan, 16 min for placement, 16 min for the tree, 22 min for global routing and 1 h 53 min for detailed routing.
+- `make signoff` now pins the threads of each run (the slice's flow alone at 14, the top's flow at 13 beside the slice's sign-off, the top's sign-off at 12 beside the checks that don't read it), so that it fits one session, but it has not been timed from a clean checkout. Route4's stages at 12 threads took 3 min for synthesis and the floorplan, 16 min for placement, 16 min for the tree, 22 min for global routing and 1 h 53 min for detailed routing. The slice at 14 threads (run route7, started this session with the new scan budgets, not finished) took 3 min for synthesis and the floorplan, 8 min for placement, 4.5 min for the tree and 6 min for global routing, against 6, 10, 8 and 15 min at 4 threads (route6, whose detailed route took 1 h 47 min). From these, one `make signoff` comes to about 5 hours, most of it the top's detailed route, and more if the routed-repair hook must route again.
 - Release 1.0 (one `make signoff` from a clean checkout, `signoff run --release` at both levels and `make handoff`) has not been run.
 - Two mutant survivors at the top, both stuck-at-1 on `u_release_merge.filled_q`, can't be caught: the two slices of a pair always hold the same number of release beats, and the merge uses only the AND of their flags. The prover treats the slices as black boxes and so can't set them aside. At the slice, survivor 92 (`g_bank[1].u_write_queue.ram_write` stuck at 1) turns a bank-1 read into a write of a word that is read again only after its own write-back or a first step's plain write, so no output can show it.
 - The sustained figure holds for rows sent in order with alternating halves. With halves in random order the crossbar's half conflicts bound the rate near 75% (the specification, Throughput).
