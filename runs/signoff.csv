@@ -1,17 +1,17 @@
 name,figure,value
 rsu_slice,bench_sustained_pct,100
-rsu_slice,cell_area_um2,4837.44
+rsu_slice,cell_area_um2,4889.16
 rsu_slice,core_area_um2,19102.1
 rsu_slice,die_area_um2,20343.2
 rsu_slice,excepted_endpoints,0
 rsu_slice,exceptions,2
-rsu_slice,hold_slack_ns,0.005801
+rsu_slice,hold_slack_ns,0.006726
 rsu_slice,period_ns,1
-rsu_slice,power_mw,58.4956
-rsu_slice,setup_slack_ns,0.012579
+rsu_slice,power_mw,58.667
+rsu_slice,setup_slack_ns,0.005373
 rsu_slice,synth_cells,28215
 rsu_slice,timed_endpoints,26440
-rsu_slice,wire_length_um,207450
+rsu_slice,wire_length_um,208304
 rsu_top,bench_sustained_pct,100
 rsu_top,cell_area_um2,5930.37
 rsu_top,core_area_um2,140520

@@ -6,7 +6,7 @@ The reduce-scatter unit sums the local matrix unit's FP32 writeback and the peer
 
 The picture is the routed top of run route3 (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py` on build/rsu_top/final.odb): the four slices as outlines, the staging and table macros in blue, standard cells in green, the L-shaped die with its notch at the north-east. The routed slice of run route6 is in doc/images/rsu_slice_routed.png.
 
-The design is **not signed off**, and release 1.0 has not been made. The figures below come from the last runs that reached sign-off, which were built on the RTL before its one change (see RTL freeze): the slice's run route6 gave **SIGNOFF PASS** (29 checks) in a whole `signoff run signoff/rsu_slice.toml` on commit 1affd89 (runs/rsu_slice-route6.rst), and the top's run route3 (runs/rsu_top-route3.rst), built by commit 1c17a1d's flow on route6's views and signed off on commit 70b92a0, passes every check but five: setup -17.3 ps at SS on three port paths, hold -6.5 ps at FF on five port paths, 7 data pins and 13 clock pins over their slew limits, and static IR drop (9.33% on VDD and 10.75% on VSS against 2.5%), whose cause is the top's grid. Flat timing across both levels meets skew (86.6 ps) and insertion delay (528.0 ps) but misses setup by 18.1 ps, hold by 5.6 ps and three slice port budgets.
+The design is **not signed off**, and release 1.0 has not been made. The slice is signed off again on this session's flow (run route7, below). The figures below come from the last runs that reached sign-off at both levels together, which were built on the RTL before its one change (see RTL freeze): the slice's run route6 gave **SIGNOFF PASS** (29 checks) in a whole `signoff run signoff/rsu_slice.toml` on commit 1affd89 (runs/rsu_slice-route6.rst), and the top's run route3 (runs/rsu_top-route3.rst), built by commit 1c17a1d's flow on route6's views and signed off on commit 70b92a0, passes every check but five: setup -17.3 ps at SS on three port paths, hold -6.5 ps at FF on five port paths, 7 data pins and 13 clock pins over their slew limits, and static IR drop (9.33% on VDD and 10.75% on VSS against 2.5%), whose cause is the top's grid. Flat timing across both levels meets skew (86.6 ps) and insertion delay (528.0 ps) but misses setup by 18.1 ps, hold by 5.6 ps and three slice port budgets.
 
 The next top run, route4 (runs/rsu_top-route4.rst), carries the RTL change and a flow change for each of those misses. It was routed clean on commit f55775e but stopped in its routed-repair hook before writing its database, so it has no sign-off; on the flow's own extraction it read setup -8.2 ps at SS and hold +0.3 ps at FF, against -17.3 ps and -6.5 ps before. Rows that name no run come from route3 and route6.
 
@@ -52,6 +52,7 @@ The RTL was frozen at commit b430727 and changed once since, for the reason reco
 - Full RTL of both levels, frozen at commit 796b9f0; the top-level testbench (12 runs, all passing), with line and branch coverage at 100% at both levels; the project's own tests (`make test`).
 - No valid or ready input of the unit reaches a clock-gate enable or more than 16 registers: the writeback and peer ingresses clock the free entry at their write pointer, and the release output is a two-entry queue (design review, Port paths into clock-gate enables, worked case by case before the RTL). The top's global placement stage checks both rules (it fails on route3's netlist). On that RTL the bench passes 16 of 16 items with 100% of lines and branches, the mutants 30 of 30 and 18 of 20 in control (the two known survivors), the four-state simulation with idle inputs at 0 and unknown, and `make test-latency` (10 cycles); new bench checks cover a peer beat without a credit, no bubble after a release stall and the release merge's round-robin, each seen to fail on a copy of the RTL that breaks it (tests/README.rst).
 - The slice from RTL to GDS (run route6) with the committed flow, its grid ties made with the grid and no route patch stage at either level: a whole sign-off run from build/rsu_slice on commit 1affd89 gave SIGNOFF PASS (29 checks), and its shift simulation and target checks pass.
+- The slice again (run route7) with this commit's flow, at the 14 threads that `make signoff` pins and with the new scan budgets: 53 min to GDS, and a whole `signoff run signoff/rsu_slice.toml --record` on commit cb898c9 gave **SIGNOFF PASS** (28 checks; setup +5.4 ps, hold +6.7 ps, IR 0.232%, 58.7 mW). Its views are written; its shift simulation, target checks and flat timing were not run.
 - The top from RTL to GDS on route6's views (run route3): clock-gate enable drivers copied beside far gates, leaf buffers moved to their flops, the branches balanced again on global routes. Against route2 it passes the flat skew (86.6 ps against 101.8) and the slice's clock pins are within 23 ps; its sign-off passes equivalence, RTL and gate-level simulation, power, routing, LVS, DRC and the die-area goal, and its shift simulation through all 23 chains and target checks pass.
 - `make handoff` writes both levels' views from route3 and route6 in about 13 minutes without a flow stage: the top's GDS with the slice cell defined once and placed four times, abstract LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF at each corner and the SDC of each mode, with a manifest of checksums (doc/handoff.rst).
 - Flat timing writes the clock arrival table (doc/clock_arrival.rst, generated from route3) and checks every slice boundary path against the specification's port budgets; the integration notes give the measured mean arrival at the unit's port registers.
@@ -63,8 +64,8 @@ The RTL was frozen at commit b430727 and changed once since, for the reason reco
 - The top is not signed off. Route3's five misses (signoff/pending) stand until a run of the changed RTL and flow reaches sign-off. Route4, the first such run, was routed clean but lost its database in the routed-repair hook (a setting that the route stage does not see); on the flow's own extraction, before that repair, it read setup -8.2 ps at SS, hold +0.3 ps at FF and one slew miss (runs/rsu_top-route4.rst). The global route's repair now works to 20 ps of setup, from route4's measured loss of 13.2 ps on the way to the routed design; in a trial from route4's tree it reached only +2.6 ps on 9 `rel_data` outputs, whose path runs from the release queue's read pointer through the select of 267 outputs, so these outputs are the top's next setup limit (runs/rsu_top-route4.rst). The release queue's read pointer now has eight copies, each selecting 32 bits of `rel_data`; no layout run has them yet.
 - Repair on the routed database, third way: the detailed-route stage's own hook repairs hold, slew and capacitance on extracted parasitics and calls the router again in the same session, which keeps the untouched wires. On the platform's small example design it ran clean, but the second route took a third of the first one's time with no edit at all, and setup repair in that session crashed the tool (signal 11 in the router's pin access). So setup is left to the global route's margin, and the hook runs only on a hold, slew or capacitance miss.
 - Static IR drop: the corrected top grid (1.08 um slice halo above and below, a grid of its own over the staging macros) is in the flow since route4, and has been read only by the own check on a copy of route2's database (1.65% VDD, 2.38% VSS). Whether sign-off's worst node then still lies at the points where the solver draws each slice's current is not yet known.
-- Slice port budgets: the specification's Budgets table now gives the slice's chain ports 650 ps outside in the functional mode and 3,400 ps in scan shift, from the top's own scan-port budget and about 300 ps of its wire (`scan_en` keeps 30%), and the slice's SDCs follow it; no slice run has been built with them yet. `make flat-timing` on route3 and route6 against the new table (this session) finds the table and both SDCs in agreement on all 419 ports and the scan rows met; the `sum_` outputs' outside hold part still misses there (-57.3 ps SS, -25.0 ps FF). The top's release FIFO registers are balanced 30 ps ahead of the other top flops (route4's flow), so that the `sum_` outputs need no hold past the slices' mean arrival; not yet measured flat.
-- `make signoff` now pins the threads of each run (the slice's flow alone at 14, the top's flow at 13 beside the slice's sign-off, the top's sign-off at 12 beside the checks that don't read it), so that it fits one session, but it has not been timed from a clean checkout. Route4's stages at 12 threads took 3 min for synthesis and the floorplan, 16 min for placement, 16 min for the tree, 22 min for global routing and 1 h 53 min for detailed routing. The slice at 14 threads (run route7, started this session with the new scan budgets, not finished) took 3 min for synthesis and the floorplan, 8 min for placement, 4.5 min for the tree and 6 min for global routing, against 6, 10, 8 and 15 min at 4 threads (route6, whose detailed route took 1 h 47 min). From these, one `make signoff` comes to about 5 hours, most of it the top's detailed route, and more if the routed-repair hook must route again.
+- Slice port budgets: the specification's Budgets table now gives the slice's chain ports 650 ps outside in the functional mode and 3,400 ps in scan shift, from the top's own scan-port budget and about 300 ps of its wire (`scan_en` keeps 30%), and the slice's SDCs follow it; slice run route7 is built with them and signed off, and no top has been built on its views yet. `make flat-timing` on route3 and route6 against the new table (this session) finds the table and both SDCs in agreement on all 419 ports and the scan rows met; the `sum_` outputs' outside hold part still misses there (-57.3 ps SS, -25.0 ps FF). The top's release FIFO registers are balanced 30 ps ahead of the other top flops (route4's flow), so that the `sum_` outputs need no hold past the slices' mean arrival; not yet measured flat.
+- `make signoff` now pins the threads of each run (the slice's flow alone at 14, the top's flow at 13 beside the slice's sign-off, the top's sign-off at 12 beside the checks that don't read it), so that it fits one session, but it has not been timed from a clean checkout. Route4's stages at 12 threads took 3 min for synthesis and the floorplan, 16 min for placement, 16 min for the tree, 22 min for global routing and 1 h 53 min for detailed routing. The slice at 14 threads (run route7, runs/rsu_slice-route7.rst) took 53 min to GDS, its detailed route 25 min against 1 h 47 min at 4 threads, and its whole sign-off 16 min. From these, one `make signoff` comes to about 4 h 40 min, most of it the top's detailed route, and more if the routed-repair hook must route again.
 - Release 1.0 (one `make signoff` from a clean checkout, `signoff run --release` at both levels and `make handoff`) has not been run.
 - Two mutant survivors at the top, both stuck-at-1 on `u_release_merge.filled_q`, can't be caught: the two slices of a pair always hold the same number of release beats, and the merge uses only the AND of their flags. The prover treats the slices as black boxes and so can't set them aside. At the slice, survivor 92 (`g_bank[1].u_write_queue.ram_write` stuck at 1) turns a bank-1 read into a write of a word that is read again only after its own write-back or a first step's plain write, so no output can show it.
 - The sustained figure holds for rows sent in order with alternating halves. With halves in random order the crossbar's half conflicts bound the rate near 75% (the specification, Throughput).
