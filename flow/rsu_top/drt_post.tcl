@@ -17,17 +17,13 @@ proc routed_figures {} {
   join $figures "; "
 }
 
-proc read_routed_parasitics {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
+# Parasitics come from a copy extracted in a session of its own, since an
+# extraction here drops the router's patches from the database that the flow
+# writes after this hook (release1: 37,118 deck markers, M2 shapes missing
+# from the GDS).
+source flow/common/routed_spef.tcl
 
-define_process_corner -ext_model_index 0 X
-read_routed_parasitics 5_2_route_first
+routed_spef 5_2_route_first
 utl::info FLW 170 "routed repair: before, [routed_figures]"
 
 set block [ord::get_db_block]
@@ -90,6 +86,6 @@ if {$misses} {
   utl::info FLW 172 "routed repair: $added cells added, [expr {[dict size $masters] + $added - [llength [$block getInsts]]}] removed"
 
   detailed_route {*}$::all_args
-  read_routed_parasitics 5_2_route_repaired
+  routed_spef 5_2_route_repaired
   utl::info FLW 173 "routed repair: after, [routed_figures]"
 }
