@@ -92,5 +92,8 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list {$(CTS_BUF_LIST)} \
 	-sink_clustering_max_diameter 25 -sink_clustering_size 16
 
+# setup ECO on the routed database, threshold swaps only
+export ROUTE_PATCH_TCL = flow/rsu_top/route_eco.tcl
+
 # final report
 export PRE_FINAL_REPORT_TCL = flow/rsu_top/final_pre.tcl

@@ -1,0 +1,100 @@
+# Setup ECO on the routed top
+# Cells on failing setup paths go from RVT to their LVT twins. The two
+# flavours share every shape but the threshold layer, so no wire moves and
+# the routing stays as the router left it.
+source flow/common/routed_spef.tcl
+set_propagated_clock [all_clocks]
+routed_spef 5_4_route_eco
+
+# The routed SDC took its port reference register on global routes. Read on
+# extracted parasitics, the SDC takes it as sign-off does.
+set ::clock_tree_built 1
+source constraints/rsu_top.func.sdc
+
+proc eco_figures {} {
+  set figures {}
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    lappend figures [format "%s setup %.1f ps, hold %.1f ps" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  join $figures "; "
+}
+utl::info FLW 180 "route ECO: before, [eco_figures]"
+
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
+
+# The resizer's own threshold swap starts incremental global routing, which
+# stops with signal 11 on a routed database (GlobalRouter::addDirtyNet), so
+# the worst paths are walked here. The nets keep their extracted parasitics,
+# since a swap changes none of them.
+for {set pass 1} {$pass <= 20} {incr pass} {
+  set changed 0
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(SETUP_SLACK_MARGIN) \
+      -group_path_count 2000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin] || [get_lib_cells -quiet */$twin] eq ""} continue
+      replace_cell $cell $twin
+      incr changed
+    }
+  }
+  utl::info FLW 186 "route ECO: pass $pass, $changed cells swapped, [eco_figures]"
+  if {!$changed} break
+}
+
+# every change must be a threshold swap in place
+set swapped {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    utl::error FLW 181 "route ECO: $name was added"
+  }
+  set old [dict get $masters $name]
+  set new [$inst getMaster]
+  if {$old eq $new} continue
+  set stem {_ASAP7_75t_[LRS]+$}
+  if {[regsub $stem [$old getName] ""] ne [regsub $stem [$new getName] ""]
+      || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    utl::error FLW 182 "route ECO: $name went from [$old getName] to [$new getName]"
+  }
+  lappend swapped $inst
+}
+if {[llength [$block getInsts]] != [dict size $masters]} {
+  utl::error FLW 183 "route ECO: cells were removed"
+}
+
+# A faster cell shortens the hold path through it. Swaps that leave a hold
+# path under the margin (ps, as the pins' slack) go back.
+set undone 0
+set timed 0
+foreach inst $swapped {
+  set worst 1e6
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack]} {
+      incr timed
+      if {$slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst < $::env(HOLD_SLACK_MARGIN)} {
+    replace_cell [get_cells [$inst getName]] [[dict get $masters [$inst getName]] getName]
+    incr undone
+  }
+}
+if {[llength $swapped] && !$timed} {
+  utl::error FLW 187 "route ECO: no hold slack on the outputs of the swapped cells"
+}
+utl::info FLW 184 "route ECO: [llength $swapped] cells swapped to a lower threshold, $undone of them back for hold (hold read on $timed pins)"
+utl::info FLW 185 "route ECO: after, [eco_figures]"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -to [all_outputs] -group_path_count 5 -endpoint_path_count 1 -format end
