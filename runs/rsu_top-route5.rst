@@ -60,6 +60,11 @@ committed files would run that global route again. The final stage
 on commit d88713d, which differs from 16377fc only in documents and
 signoff/pending. These are the targets that ``make signoff`` calls after
 the flow, the slice's sign-off started earlier, beside the detailed route.
+After the run, the slack summary that the hook and the ECO each had was made
+one procedure in ``routed_spef.tcl``; the ECO, run again with it on
+release1's routed database, printed the same figures and swaps. A ``make``
+on that commit runs the route and final stages again, since their scripts'
+text changed.
 
 .. list-table::
    :header-rows: 1

@@ -25,6 +25,17 @@ proc routed_spef {name} {
 }
 set ::routed_spef_script [file normalize [info script]]
 
+proc slack_figures {} {
+  set figures {}
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    lappend figures [format "%s setup %.1f ps, hold %.1f ps" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  lappend figures "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+  join $figures "; "
+}
+
 # the extraction's own session
 if {[info exists ::env(EXTRACT_DB)]} {
   read_db $::env(EXTRACT_DB)

@@ -6,16 +6,6 @@
 # routed database stops with DRT-0206, so this cannot be a stage of its own.
 # The second route costs a third of the first or more, so it runs only on a
 # miss.
-proc routed_figures {} {
-  set figures {}
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    lappend figures [format "%s setup %.1f ps, hold %.1f ps" $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
-  }
-  lappend figures "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
-  join $figures "; "
-}
 
 # Parasitics come from a copy extracted in a session of its own, since an
 # extraction here drops the router's patches from the database that the flow
@@ -24,7 +14,7 @@ proc routed_figures {} {
 source flow/common/routed_spef.tcl
 
 routed_spef 5_2_route_first
-utl::info FLW 170 "routed repair: before, [routed_figures]"
+utl::info FLW 170 "routed repair: before, [slack_figures]"
 
 set block [ord::get_db_block]
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -87,5 +77,5 @@ if {$misses} {
 
   detailed_route {*}$::all_args
   routed_spef 5_2_route_repaired
-  utl::info FLW 173 "routed repair: after, [routed_figures]"
+  utl::info FLW 173 "routed repair: after, [slack_figures]"
 }

@@ -11,16 +11,7 @@ routed_spef 5_4_route_eco
 set ::clock_tree_built 1
 source constraints/rsu_top.func.sdc
 
-proc eco_figures {} {
-  set figures {}
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    lappend figures [format "%s setup %.1f ps, hold %.1f ps" $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
-  }
-  join $figures "; "
-}
-utl::info FLW 180 "route ECO: before, [eco_figures]"
+utl::info FLW 180 "route ECO: before, [slack_figures]"
 
 set block [ord::get_db_block]
 set masters [dict create]
@@ -46,7 +37,7 @@ for {set pass 1} {$pass <= 20} {incr pass} {
       incr changed
     }
   }
-  utl::info FLW 186 "route ECO: pass $pass, $changed cells swapped, [eco_figures]"
+  utl::info FLW 186 "route ECO: pass $pass, $changed cells swapped, [slack_figures]"
   if {!$changed} break
 }
 
@@ -95,6 +86,6 @@ if {[llength $swapped] && !$timed} {
   utl::error FLW 187 "route ECO: no hold slack on the outputs of the swapped cells"
 }
 utl::info FLW 184 "route ECO: [llength $swapped] cells swapped to a lower threshold, $undone of them back for hold (hold read on $timed pins)"
-utl::info FLW 185 "route ECO: after, [eco_figures]"
+utl::info FLW 185 "route ECO: after, [slack_figures]"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay max -to [all_outputs] -group_path_count 5 -endpoint_path_count 1 -format end
