@@ -152,7 +152,21 @@ more and which is therefore removed.
 The slice's sign-off on the same commit (``make signoff-slice``, 2 threads)
 gave SIGNOFF PASS with 27 checks passed (setup +5.4 ps, hold +6.7 ps), as in
 release1. Both runs marked ``lock`` not applicable, since the clone lies
-outside the project's working folder.
+outside the project's working folder; ``signoff lock`` in the project's
+checkout gives LOCK PASS.
+
+With the stale setup row removed from signoff/pending (commit 128a71d),
+``make signoff-top`` ran again on the same databases (02:19 to 03:19, beside
+a CI run) and gave **SIGNOFF OPEN** with 26 checks passed: ``slack`` is open
+on the ``rel_data[41]`` row and ``ir`` on its ``tool:`` row, and nothing
+else fails.
+
+Flat timing (``make checks-after`` on d88713d, top and slice on sign-off's
+extracted parasitics) read setup -18.5 ps at SS in func mode (release1
+-28.6 ps), hold +2.2 ps, insertion 581.0 ps and skew 174.8 ps at SS and
+121.3 ps at FF, with the same slice budget misses as release1; the target
+checks, the shift simulation through all 23 chains and the four-state
+simulation passed.
 
 Not checked
 -----------

@@ -9,7 +9,7 @@ The picture is the routed top of run route5 (`scripts/layout_boxes.tcl` and `scr
 The design is **not signed off**, and release 1.0 has not been made. Run route5 (runs/rsu_top-route5.rst) routed the top of run release1 (runs/release1.rst) again with the detailed-route hook's extraction moved out of the router's session, and added a setup ECO by threshold swaps as the top's route patch stage. It was made in a clone with release1's build folder: the global route is release1's, whose inputs are unchanged; the detailed route ran on commit 9eae946, and the final stage and every sign-off run on d88713d or later, as named below. Every figure below names its run and commit.
 
 - **rsu_slice** (release1, byte for byte the netlist and views of run route7): `signoff run signoff/rsu_slice.toml --record` gave **SIGNOFF PASS** on 6dd9d5f (release1) and again on d88713d (route5's clone; 27 checks passed; setup +5.4 ps, hold +6.7 ps, IR 0.232%, 58.7 mW), and `--release` (`make release-slice`) gave **SIGNOFF PASS** on 6dd9d5f (28 checks passed). The clones had no locked limits beside them, so these runs marked `lock` not applicable; `signoff lock` in the project's checkout gives LOCK PASS.
-- **rsu_top** (route5): `signoff run signoff/rsu_top.toml --record` on d88713d gave **SIGNOFF FAIL** with 26 checks passed, failing only on a pending setup row that nothing failed under any more (now removed) and on the open output row. Routing, DRC and LVS are clean (release1: 37,118 deck markers, 31,009 router markers, 5 M2 shapes missing from the GDS). Setup is met at every corner and mode (+3.0 ps at SS) but for one output, `rel_data[41]`, at -14.5 ps (open in signoff/pending after three attempts); hold +5.1 ps; power 293.3 mW. Static IR drop reads 9.36% (VDD) and 8.01% (VSS) in sign-off, which the solver's model of the slice's pins makes (runs/ir-release1.rst): a `tool:` row, with `make ir-hierarchy` (top part 1.718% and 2.391% against 2.5%) standing in. SECOND_RUN
+- **rsu_top** (route5): `signoff run signoff/rsu_top.toml --record` on d88713d gave **SIGNOFF FAIL** with 26 checks passed, failing only on a pending setup row that nothing failed under any more (now removed) and on the open output row. Routing, DRC and LVS are clean (release1: 37,118 deck markers, 31,009 router markers, 5 M2 shapes missing from the GDS). Setup is met at every corner and mode (+3.0 ps at SS) but for one output, `rel_data[41]`, at -14.5 ps (open in signoff/pending after three attempts); hold +5.1 ps; power 293.3 mW. Static IR drop reads 9.36% (VDD) and 8.01% (VSS) in sign-off, which the solver's model of the slice's pins makes (runs/ir-release1.rst): a `tool:` row, with `make ir-hierarchy` (top part 1.718% and 2.391% against 2.5%) standing in. With that row removed, `signoff run signoff/rsu_top.toml --record` on commit 128a71d, on the same databases, gave **SIGNOFF OPEN**: 26 checks passed, and only `slack` (the output row) and `ir` (the `tool:` row) are open, both in signoff/pending.
 
 ## RTL freeze
 
