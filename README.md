@@ -69,7 +69,7 @@ The RTL was frozen at commit b430727 and changed once since, for the reason reco
 - Flat timing and slice port budgets (route5's top with the route7 slice, both on sign-off's extracted parasitics): hold +2.2 ps and insertion 581.0 ps are met; setup -18.5 ps (func, SS, `mwb_data` inputs, whose budgets count from the mean arrival over both levels' registers), skew 174.8 ps at SS and 121.3 ps at FF against 100, the `grp_` inputs' outside hold part (-15.9 ps SS, -26.5 ps FF) and the scan ports' outside part (708.1 ps against 650 in func, 3,413.6 ps against 3,400 in shift) are missed. The skew has three parts (runs/rsu_top-tree-release1.rst): the route7 slice alone spreads its registers over 102.3 ps (route6: 70.8 ps), so no top tree can meet 100 ps on it; the routed trunk legs put the slice pins 40.7 ps apart, where placement estimates saw 0.3 ps; and the release FIFO entries sit about 31 ps before the earliest slice register. The slice's tree comes first. Tree-stage trials with middle trunk-leg buffers and delay buffers left unloaded in place of destroyed gained 12 ps on the port inputs at the tree stage, and are not in the flow, since no routed run has shown them. doc/clock_arrival.rst was not regenerated.
 - The flow's port reference: each stage takes the register nearest the mean arrival on its own parasitics, and the registers taken at the tree stage and on global routes lie 18 ps after sign-off's on extracted parasitics, so the flow's repair saw the outputs 18 ps better than sign-off. Route5's ECO reads the SDC again on extracted parasitics before it repairs; the stages before it still count from their own registers.
 - Repair on the routed database: the detailed-route hook repairs hold, slew and capacitance on parasitics extracted in a child session and calls the router again in its own session. In route5 it repaired the routed hold (-12.6 ps at SS before, +20.4 ps after; FF -2.8 and +10.0 ps) with 53 hold buffers and one slew buffer, and the repair with the router's second pass took 48 min against 79 min for the first pass. The router routes the changed nets incrementally there, but its passes still cost most of a full route, so the hook is the third attempt at routed repair rather than a cheap ECO stage. Setup repair in that session crashed the tool before (signal 11 in the router's pin access), and the resizer's own threshold swap crashes in incremental global routing on a routed database (signal 11 in `GlobalRouter::addDirtyNet`), so setup is repaired by the route patch stage's script.
-- `make signoff` pins the threads of each run (the slice's flow alone at 14, the top's flow at 13 beside the slice's sign-off at 2, the top's sign-off at 12 beside the checks that don't read its folder). From release1's and route5's stage times it takes about 5 h 45 min from a clean checkout, over the 5 hours asked for, mostly in the global route's hold repair (48 min) and the detailed-route hook's repair and second pass (48 min). Route5 itself was not one `make signoff`: it kept release1's global route and ran the detailed route by hand with the Makefile's variables.
+- `make signoff` pins the threads of each run (the slice's flow alone at 14, the top's flow at 13 beside the slice's sign-off at 2, the top's sign-off at 12 beside the checks that don't read its folder). From release1's and route5's stage times it takes about 5 h 45 min from a clean checkout, over the 5 hours asked for, mostly in the global route stage (48 min) and the detailed-route hook's repair and second pass (48 min). In the global route stage, one `repair_timing` took 1,819 s: its setup part ran 1,500 iterations at the 20 ps margin, the last hundred or so on `rel_data[41]` with no gain, and its hold part inserted 271 buffers in about 850 more. A bound on the setup repair's effort there is the first saving to try. Route5 itself was not one `make signoff`: it kept release1's global route and ran the detailed route by hand with the Makefile's variables.
 - Release 1.0: `make release` runs `signoff run --release` at both levels side by side into build/signoff-release and then `make handoff`. On run release1 the slice's release bars gave SIGNOFF PASS and the top's SIGNOFF FAIL (22 passed), so release 1.0 is not cut from it, and the release needs one `make signoff` from a clean checkout, which route5 is not. doc/handoff.rst, doc/clock_arrival.rst and the integration notes still describe route3 and route6.
 - Weakness: a tree or route hook that destroys cells with odb calls after the resizer has walked the netlist can leave a stale pin behind (release1's tree-stage stop). The shift buffers now wait for the global-route stage; the branch balance (`clock_tree.tcl`, `delay_pin`) still destroys delay buffers inside the tree and global-route sessions, and has not failed so far.
 - Two mutant survivors at the top, both stuck-at-1 on `u_release_merge.filled_q`, can't be caught: the two slices of a pair always hold the same number of release beats, and the merge uses only the AND of their flags. The prover treats the slices as black boxes and so can't set them aside. At the slice, survivor 92 (`g_bank[1].u_write_queue.ram_write` stuck at 1) turns a bank-1 read into a write of a word that is read again only after its own write-back or a first step's plain write, so no output can show it.
