@@ -8,8 +8,13 @@ set inputs {
 }
 load_design {*}[dict get $inputs $stage]
 if {$stage eq "route"} {
+  # the extraction lands on one corner only; each corner reads it back
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_report.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_report.spef
+  }
 } else {
   # the tree was built with clock wires on M5
   if {$stage eq "cts"} {
