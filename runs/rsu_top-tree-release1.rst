@@ -358,6 +358,52 @@ budgets from the mean itself (``mean_clock_arrival``) in place of one
 register, which would have to be reconciled with the SDC that sign-off
 reads.
 
+Trial 4, after run route5: the release read pointers
+----------------------------------------------------
+
+Route5 left one setup miss at sign-off, ``rel_data[41]`` at -14.5 ps,
+launched by ``u_release_merge.out_read_q[1]`` on the ungated quarter
+``top_ungated2``, 34 ps after the register that the budgets count from. In
+trial 4 the eight ``out_read_q`` registers get an ungated buffer of their own
+(``top_ungated_release``), which the branch balance clocks 30 ps ahead of the
+wanted time, as it does the release FIFO entries. The rest of the tree
+scripts are those of the flow. The stage ran from release1's placement at 4
+threads in 15 min 25 s, and its database was measured the same way as the
+others (M5 estimate, WC, SDC read again)::
+
+  clock trunk: slice pins at 219.9 219.8 219.6 219.8 ps
+  clock branches: means 488.0 to 515.3 ps, wanted 506.6 ps
+  reference clk_core u_sequencer.count_q[22]$_SDFFE_PP0P_/CLK late 500.6 midway 465.9
+  m5 ports WC inputs setup worst -34.3 ps, 1 of 3320 endpoints below zero
+  m5 ports WC outputs setup worst 13.0 ps, 0 of 270 endpoints below zero
+
+.. list-table:: Tree stage from release1's placement, M5 estimate, WC (ps)
+   :header-rows: 1
+
+   * - figure
+     - release1
+     - trial 4
+   * - top registers, mean
+     - 500.1
+     - 500.0
+   * - ``u_release_merge`` ungated registers, earliest
+     - not measured
+     - 441.4
+   * - setup after the stage's repair, port inputs
+     - -36.6 (``u_sequencer.candidate_flags_q[8]``)
+     - -34.3 (the same endpoint)
+   * - setup, port outputs
+     - +2.3
+     - +13.0 (``rel_data[232]``)
+   * - hold, WC and BC
+     - +11.7, +7.4
+     - +13.1, +5.4
+
+The outputs gain 10.7 ps at the tree stage and the rest of the tree stays
+where release1 had it. This change was taken into the flow
+(``cts_pre.tcl``, ``clock_tree.tcl``) after the trial; it has not been
+routed or signed off.
+
 Not checked
 -----------
 

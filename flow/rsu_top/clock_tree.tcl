@@ -138,11 +138,12 @@ proc balance {loads reference offset master {step 20.0}} {
 # capture the slices' sum_ outputs, are clocked 30 ps ahead of that: in run
 # route3 they were 48.7 ps late against the slices' mean arrival at SS, and
 # needed the outputs held that long past it, which the slice's budget does
-# not give. The delay
-# that every branch needs is put ahead of the root first, so that the
-# branches share it and the derates on their own paths stay small: the
-# slowest branch is brought to 10 ps short of the wanted time. A branch that
-# is slower than that cannot be helped here and is reported.
+# not give. The release read pointers' own branch is clocked early the same
+# way, for the rel_data budgets. The delay that every branch needs is put
+# ahead of the root first, so that the branches share it and the derates on
+# their own paths stay small: the slowest branch is brought to 10 ps short of
+# the wanted time. A branch that is slower than that cannot be helped here and
+# is reported.
 proc balance_branches {slice_pins insertion master {step 20.0} {relative 0}} {
   set block [ord::get_db_block]
   set top_root [$block findInst top_clock]
@@ -153,6 +154,8 @@ proc balance_branches {slice_pins insertion master {step 20.0} {relative 0}} {
       lappend early_loads [$inst findITerm CLK] [tree_flops [[$inst findITerm GCLK] getNet]]
     } elseif {[string match ICG* [[$inst getMaster] getName]]} {
       lappend branch_loads [$inst findITerm CLK] [tree_flops [[$inst findITerm GCLK] getNet]]
+    } elseif {[$inst getName] eq "top_ungated_release"} {
+      lappend early_loads [$inst findITerm A] [tree_flops [[$inst findITerm Y] getNet]]
     } elseif {[string match top_ungated* [$inst getName]]} {
       lappend branch_loads [$inst findITerm A] [tree_flops [[$inst findITerm Y] getNet]]
     }

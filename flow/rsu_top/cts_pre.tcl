@@ -246,6 +246,31 @@ foreach pin $gate_pins {
   $pin connect $top_net
 }
 
+# The release output's read pointers launch rel_data, whose budget counts
+# from the mean arrival. On the quarter around them they came 34 ps after the
+# mean in run route5 (rel_data[41] -14.5 ps at sign-off), so they get a
+# branch of their own, balanced early like the release FIFO entries.
+set release_pins {}
+set other_pins {}
+foreach pin $ungated_pins {
+  if {[string match u_release_merge.out_read_q* [[$pin getInst] getName]]} {
+    lappend release_pins $pin
+  } else {
+    lappend other_pins $pin
+  }
+}
+if {![llength $release_pins]} {
+  utl::error FLW 190 "clock tree: no u_release_merge.out_read_q register on the top tree"
+}
+set ungated_pins $other_pins
+lassign [pin_middle $release_pins] x y
+set net [clock_buffer top_ungated_release $trunk_master $x $y $top_net]
+[$block findInst top_ungated_release] setSourceType NETLIST
+foreach pin $release_pins {
+  $pin disconnect
+  $pin connect $net
+}
+
 lassign [pin_middle $ungated_pins] middle_x middle_y
 set quarters [dict create]
 foreach pin $ungated_pins {
