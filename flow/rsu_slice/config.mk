@@ -63,3 +63,10 @@ export POST_CTS_TCL = flow/rsu_slice/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_SDC = constraints/rsu_slice.func.sdc
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The tree builder takes the 61 clock gates for macro sinks and puts them in
+# clusters of up to four within 84 um, which share their delay buffers.
+# Clusters of two within 30 um let the gates' delays differ more. CTS_ARGS
+# replaces every argument that the flow would give, so the buffer list is
+# repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+	-macro_clustering_size 2 -macro_clustering_max_diameter 30

@@ -112,6 +112,112 @@ dict for {buffer choice} $best {
 odb::dbNet_destroy $bank_clock
 detailed_placement
 
+# clock gate branches
+# The tree builder sets the delay ahead of each clock gate from its own
+# estimate of the tree below the gate, and the registers of run route7 came
+# out 102 ps apart at SS (76 ps in run route6, on a placement that differed
+# by about 1 um a cell). Each gate is therefore moved on its own path by whole
+# buffers, until the mean arrival of its registers is within 12 ps of the
+# mean of all registers: a late gate is taken up past the buffers ahead of
+# it, and an early one gets delay buffers at its clock pin. Gates are not
+# moved to other branches, because the wire and load added there shift every
+# gate below. This is done after the macro buffers are hung on the tree,
+# since they load the taps above some of the gates. Buffers that no gate uses
+# any more are left unloaded and are removed before global routing.
+proc gate_flops {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend flops $iterm
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend flops {*}[gate_flops [$output getNet]]
+      }
+    }
+  }
+  return $flops
+}
+
+proc mean_arrival {pins} {
+  set arrivals [lmap pin $pins { clock_arrival $pin }]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set gates {}
+set all_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    lappend gates [$inst findITerm CLK] [gate_flops [[$inst findITerm GCLK] getNet]]
+  } elseif {[string match SDFH* $master]} {
+    lappend all_flops [$inst findITerm CLK]
+  }
+}
+set gates_wanted [mean_arrival $all_flops]
+
+set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set delay_count 0
+set step 20.0
+for {set round 0} {$round < 4} {incr round} {
+  set means {}
+  set moves 0
+  foreach {pin flops} $gates {
+    set flops_mean [mean_arrival $flops]
+    lappend means $flops_mean
+    set miss [expr {$gates_wanted - $flops_mean}]
+    if {abs($miss) < 12.0} {
+      continue
+    }
+    set count [expr {max(-4, min(4, round($miss / $step)))}]
+    while {$count < 0} {
+      set source [driver [$pin getNet]]
+      if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+        break
+      }
+      set above [[[$source getInst] findITerm A] getNet]
+      $pin disconnect
+      $pin connect $above
+      incr count
+      incr moves
+    }
+    lassign [$pin getAvgXY] found x y
+    while {$count > 0} {
+      set name clock_gate_delay[incr delay_count]
+      set net [odb::dbNet_create $block ${name}_out]
+      $net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $delay_master $name]
+      $buffer setSourceType TIMING
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect [$pin getNet]
+      [$buffer findITerm Y] connect $net
+      $pin disconnect
+      $pin connect $net
+      incr count -1
+      incr moves
+    }
+  }
+  puts [format "clock gates: round %d, register means %.1f to %.1f ps, wanted %.1f ps, %d moves" \
+    $round [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $gates_wanted $moves]
+  if {!$moves} {
+    break
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+set means [lmap {pin flops} $gates { mean_arrival $flops }]
+puts [format "clock gates: register means %.1f to %.1f ps, wanted %.1f ps, %d delay buffers added" \
+  [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $gates_wanted $delay_count]
+detailed_placement
+
 # port budgets from the built tree, then repair
 set ::clock_tree_built 1
 source $::env(POST_CTS_SDC)
