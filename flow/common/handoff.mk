@@ -32,7 +32,8 @@ handoff_process_TC = TT
 handoff_process_BC = FF
 
 # libraries and abstracts of a level, in the threshold voltages of its config
-handoff_vts = $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/$(1)/config.mk)
+# and those that its route patch brings in
+handoff_vts = $(shell sed -n 's/^export \(ASAP7_USE_VT\|ROUTE_PATCH_VT\) *= *//p' flow/$(1)/config.mk)
 handoff_libs = $(foreach vt,$(call handoff_vts,$(1)),\
 	$(HANDOFF_KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(handoff_process_$(2))_nldm_211120.lib.gz \
 	$(HANDOFF_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(handoff_process_$(2))_nldm_220122.lib.gz \

@@ -25,6 +25,10 @@ OWN = {
     "GRT_SDC": ["grt"],
     "TC_LIB_FILES": ["views"],
     "ROUTE_PATCH_TCL": ["final"],
+    "ROUTE_PATCH_VT": ["final"],
+    "ROUTE_PATCH_LEF": ["final"],
+    "ROUTE_PATCH_WC_LIBS": ["final"],
+    "ROUTE_PATCH_BC_LIBS": ["final"],
     "SLICE_CLOCK_INSERTION_FILE": ["cts", "grt"],
 }
 

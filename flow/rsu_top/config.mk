@@ -21,7 +21,7 @@ export VERILOG_FILES ?= $(filter-out $(SLICE_ONLY_RTL),$(shell jq -r '.files[]' 
 export SDC_FILE = constraints/rsu_top.func.sdc
 export ADDITIONAL_LEFS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(TOP_MACRO_LIBS) $(SLICE_LIB_SLOW)
-export ADDITIONAL_GDS = $(SLICE_GDS)
+export ADDITIONAL_GDS = $(SLICE_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export GDS_ALLOW_EMPTY = fake.*
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
@@ -94,8 +94,13 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list {$(CTS_BUF_LIST)} \
 	-sink_clustering_max_diameter 25 -sink_clustering_size 16
 
-# setup ECO on the routed database, threshold swaps only
+# setup ECO on the routed database, threshold swaps only, down to SLVT,
+# whose masters, timing and layout it brings in (the platform's names)
 export ROUTE_PATCH_TCL = flow/rsu_top/route_eco.tcl
+export ROUTE_PATCH_VT = SLVT
+export ROUTE_PATCH_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ROUTE_PATCH_WC_LIBS = $(subst PLACEHOLDER,SL,$(WC_NLDM_LIB_FILES_T))
+export ROUTE_PATCH_BC_LIBS = $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T))
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/rsu_top/final_pre.tcl

@@ -16,6 +16,87 @@ source flow/common/routed_spef.tcl
 routed_spef 5_2_route_first
 utl::info FLW 170 "routed repair: before, [slack_figures]"
 
+# Data pins over the slew limit on the extracted parasitics, as
+# report_check_types lists them. Each listed line must parse, and their count
+# must be the violation count that sta gives.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> name limit slew slack]} {
+      utl::error FLW 176 "routed repair: slew line not understood: $line"
+    }
+    lappend pins $name
+  }
+  set count [sta::max_slew_violation_count]
+  if {[llength [lsort -unique $pins]] != $count} {
+    utl::error FLW 177 "routed repair: [llength $pins] slew lines read, sta counts $count"
+  }
+  return [lsort -unique $pins]
+}
+
+# The resizer here has no estimate of the wires (EST-0027), so it finds a slew
+# miss that a long wire causes but inserts nothing (release2: one pin at
+# 365.9 ps against 320, behind 137 um of wire). Each data net with load pins
+# over the limit gets a buffer halfway from its driver to the middle of those
+# pins, and the buffer drives them alone. Clock nets are left to the tree.
+proc wire_slew_buffers {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set loads [dict create]
+  set skipped 0
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      incr skipped
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      incr skipped
+      continue
+    }
+    dict lappend loads [[$iterm getNet] getName] [list $iterm $pin]
+  }
+  set added 0
+  dict for {net_name listed} $loads {
+    set iterms [lmap entry $listed { lindex $entry 0 }]
+    set pins [lmap entry $listed { lindex $entry 1 }]
+    set net [$block findNet $net_name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      incr skipped [llength $iterms]
+      continue
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x1 [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set y1 [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    incr added
+    set x [expr {($x0 + $x1) / 2.0 / $micron}]
+    set y [expr {($y0 + $y1) / 2.0 / $micron}]
+    set buffer [insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_L \
+      -location [list $x $y] -buffer_name wire_slew_$added -net_name wire_slew_net_$added]
+    utl::info FLW 179 [format "routed repair: slew buffer %s at (%.1f, %.1f) um on %s for %d pins" \
+      [get_full_name $buffer] $x $y $net_name [llength $pins]]
+  }
+  utl::info FLW 178 "routed repair: $added slew buffers on long wires, $skipped listed pins left to repair_design"
+}
+
 set block [ord::get_db_block]
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 foreach corner $::env(CORNERS) {
@@ -33,6 +114,7 @@ if {$misses} {
 
   # slew and capacitance first, with the margins that routed parasitics allow
   global_route -start_incremental
+  wire_slew_buffers
   repair_design -slew_margin 10 -cap_margin 10
   global_route -end_incremental
 

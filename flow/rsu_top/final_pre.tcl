@@ -13,3 +13,12 @@ proc odb::dbObstruction_destroy {obstruction} {
   }
   odb::dbObstruction_destroy_any $obstruction
 }
+
+# The route patch stage may swap cells to SLVT, whose timing the flow's own
+# libraries (LVT and RVT at the top) do not hold: it is read here for each
+# corner, as that stage reads it.
+foreach corner {WC BC} {
+  foreach file $::env(ROUTE_PATCH_${corner}_LIBS) {
+    read_liberty -corner $corner $file
+  }
+}

@@ -1,8 +1,31 @@
 # Setup ECO on the routed top
-# Cells on failing setup paths go from RVT to their LVT twins. The two
-# flavours share every shape but the threshold layer, so no wire moves and
-# the routing stays as the router left it.
+# Cells on failing setup paths go one threshold down, RVT to LVT and LVT to
+# SLVT. The flavours share every shape but the threshold layer, so no wire
+# moves and the routing stays as the router left it. The top is built from
+# LVT and RVT; SLVT comes in here only, for paths that are all LVT already
+# (release2: peer_slot[3] to u_sequencer.candidate_flags_q[8], -4.2 ps at
+# sign-off, 14 LVT cells). The specification's Process section allows SLVT
+# on up to 25% of cells. Registers, clock gates and the cells that the flow
+# marks dont_touch (the port buffers) keep their threshold.
 source flow/common/routed_spef.tcl
+
+# SLVT masters and their timing, for both corners of the session
+foreach name {ROUTE_PATCH_LEF ROUTE_PATCH_WC_LIBS ROUTE_PATCH_BC_LIBS} {
+  if {![info exists ::env($name)] || [llength $::env($name)] == 0} {
+    utl::error FLW 188 "route ECO: $name is not set"
+  }
+  foreach file $::env($name) {
+    if {![file exists $file]} {
+      utl::error FLW 188 "route ECO: $name names $file, which does not exist"
+    }
+  }
+}
+read_lef -library $::env(ROUTE_PATCH_LEF)
+foreach corner {WC BC} {
+  foreach file $::env(ROUTE_PATCH_${corner}_LIBS) {
+    read_liberty -corner $corner $file
+  }
+}
 set_propagated_clock [all_clocks]
 routed_spef 5_4_route_eco
 
@@ -23,17 +46,27 @@ foreach inst [$block getInsts] {
 # stops with signal 11 on a routed database (GlobalRouter::addDirtyNet), so
 # the worst paths are walked here. The nets keep their extracted parasitics,
 # since a swap changes none of them.
+# A cell goes at most one threshold down in a pass, so that it reaches SLVT
+# only if the path still misses with it in LVT.
 for {set pass 1} {$pass <= 20} {incr pass} {
   set changed 0
+  set this_pass [dict create]
   foreach path [find_timing_paths -path_delay max -slack_max $::env(SETUP_SLACK_MARGIN) \
       -group_path_count 2000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} continue
       set cell [get_cells -of_objects $pin]
+      set db_inst [sta::sta_to_db_inst $cell]
+      if {[dict exists $this_pass [$db_inst getName]]} continue
+      set db_master [$db_inst getMaster]
+      if {[$db_inst isDoNotTouch] || [$db_master isSequential] || [string match ICG* [$db_master getName]]} continue
       set master [get_property $cell ref_name]
-      if {![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin] || [get_lib_cells -quiet */$twin] eq ""} continue
+      if {![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin]
+          && ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
+      if {[get_lib_cells -quiet */$twin] eq ""} continue
       replace_cell $cell $twin
+      dict set this_pass [$db_inst getName] 1
       incr changed
     }
   }
@@ -85,7 +118,13 @@ foreach inst $swapped {
 if {[llength $swapped] && !$timed} {
   utl::error FLW 187 "route ECO: no hold slack on the outputs of the swapped cells"
 }
-utl::info FLW 184 "route ECO: [llength $swapped] cells swapped to a lower threshold, $undone of them back for hold (hold read on $timed pins)"
+set slvt 0
+foreach inst [$block getInsts] {
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+utl::info FLW 184 "route ECO: [llength $swapped] cells swapped to a lower threshold, $undone of them back for hold (hold read on $timed pins), $slvt SLVT cells"
 utl::info FLW 185 "route ECO: after, [slack_figures]"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay max -to [all_outputs] -group_path_count 5 -endpoint_path_count 1 -format end
