@@ -101,6 +101,14 @@ export ROUTE_PATCH_VT = SLVT
 export ROUTE_PATCH_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export ROUTE_PATCH_WC_LIBS = $(subst PLACEHOLDER,SL,$(WC_NLDM_LIB_FILES_T))
 export ROUTE_PATCH_BC_LIBS = $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T))
+# The GDS merge streams the final DEF with the abstracts that it is given, and
+# streamed the SLVT cells of the route patch as empty stand-ins away from
+# their places (sign-off's LVS found 48 cells out of place on release2's
+# patched top). Their abstract is added for the stream-out only, the one step
+# that runs the do-klayout goal.
+ifneq ($(filter do-klayout,$(MAKECMDGOALS)),)
+export ADDITIONAL_LEFS += $(ROUTE_PATCH_LEF)
+endif
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/rsu_top/final_pre.tcl
