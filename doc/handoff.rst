@@ -8,23 +8,53 @@ Release
 
 Every run of the rule writes build/handoff/manifest.txt, a generated file that names its generator. It records the commit of the checkout and whether that checkout had local changes, the run names given on the command line, the SHA-256 of each source database, layout and SDC, the result of each check below, and the SHA-256 of every view. A release consists of exactly the views whose checksums its manifest lists, and the manifest is delivered with them.
 
-Release 1.0 has not been made. The views were last written from top run route3 and slice run route6, on commit 70b92a0 with local changes (runs/rsu_top-route3.rst), and the top is not signed off: the open items of signoff/pending hold for them.
+Release 1.0 is made from run release2 (runs/release2.rst): one ``make signoff`` in a fresh clone of commit 21726b4 with an empty build folder, then ``signoff run --release`` at both levels and ``make handoff`` on the same databases in the same clone. Its manifest is kept as runs/release-1.0-manifest.txt. It records commit 21726b4 "with local changes": the clone's only changes were the two records that the run writes into the checkout, runs/signoff.csv (the sign-off's ``--record``) and doc/clock_arrival.rst (``make flat-timing`` after the run), which later commits carry unchanged. The top is not signed off: its release bars failed on the open items listed below, and nothing was relaxed for the release.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - run
-     - commit of the flow
-     - sign-off
+     - commit
+     - ``--record``
+     - ``--release``
    * - ``rsu_top``
-     - route3
-     - 1c17a1d
-     - not signed off (signoff/pending)
+     - release2
+     - 21726b4
+     - SIGNOFF FAIL, 25 checks passed
+     - SIGNOFF FAIL, 26 checks passed; failed slack, electrical, ir
    * - ``rsu_slice``
-     - route6
-     - beb5235
-     - SIGNOFF PASS on commit 1affd89
+     - release2
+     - 21726b4
+     - SIGNOFF PASS, 27 checks passed
+     - SIGNOFF PASS, 28 checks passed
+
+``make handoff`` took 13 minutes at two threads beside the top's release bars. Every check below passed: both GDS files with one top cell and as many instances as their databases (88,803 and 179,778), ``rsu_slice`` defined once in the top's GDS and placed four times as in the database, its 186 cells and 320,206 distinct shapes equal to the slice's own GDS, and the read-back of 419 slice ports and 1,200 top ports in netlist, abstract and timing models. The slice's timing models and abstract are byte for byte those that the slice's views step wrote for the top's flow in the same run.
+
+Open items of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each is a row of signoff/pending, with its figure on the release databases and its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - item
+     - figure
+     - cause
+   * - top setup
+     - -4.2 ps at SS in func mode on 2 of 19,897 endpoints, ``peer_slot[3]`` to ``u_sequencer.candidate_flags_q[8]`` and ``[9]`` (-0.6 ps)
+     - Both registers hang on a leaf of the ungated quarter ``top_ungated3`` whose early arrival at SS is 394.0 ps, against a late arrival of 468.6 ps at the register that the port budgets count from. Every cell of the path was LVT already, and the route patch stage of that commit swapped RVT to LVT only. Commit 500fbe7 lets it swap to SLVT: on these databases it took the flow's reading of this path from -4.7 ps to +5.7 ps (runs/release2.rst, After the release).
+   * - top data slew
+     - 1 pin over 320 ps at every corner and mode, ``u_crossbar.g_slice[2].data_q[16]`` D at 365.9 ps (SS)
+     - 137 um of wire from its repeater; the detailed-route hook's ``repair_design`` had no wire estimate (EST-0027) and inserted nothing. Commit 500fbe7 buffers such wires halfway.
+   * - top IR drop (``tool:`` row)
+     - 9.35% on VDD and 8.00% on VSS against 2.5%
+     - The sign-off command draws each slice's current at one node in the middle of each of its M5 pins; the drop lies in that model of the slice's metal (runs/ir-release1.rst). ``make ir-hierarchy`` stands in: the top's part 1.718% and 2.391% against 2.5%, the sums 2.518% and 2.586% against 3% (release1's grid, which release2 keeps).
+   * - flat timing and slice budgets (the project's own check)
+     - setup -28.0 ps at SS on the same ``peer_slot[3]`` path, skew 117.8 ps at SS against 100, five slice budget parts missed; hold +2.6 ps and insertion 541.9 ps met
+     - The pins of slices 0 and 2 arrive about 35 ps after those of slices 1 and 3 (the west trunk legs' routed detours), and the budgets count from the mean over both levels' registers (Clock arrival).
 
 Views
 -----
@@ -144,7 +174,7 @@ The rule is in flow/common/handoff.mk::
      - 2
      - threads of each OpenROAD session
 
-The sessions run one after the other, slice first. On the top of run route2 and the slice of run route5 the whole rule took about 13 minutes at two threads. The views are written to build/handoff/staging/ and moved into place only when every view of both levels has passed its checks, so a failed run leaves the previous hand-off as it was. Each session's log stays in the staging folder after a failure, and in build/handoff/logs/ after a success.
+The sessions run one after the other, slice first. On the top of run route2 and the slice of run route5 the whole rule took about 13 minutes at two threads, and 13 minutes again on release 1.0. The views are written to build/handoff/staging/ and moved into place only when every view of both levels has passed its checks, so a failed run leaves the previous hand-off as it was. Each session's log stays in the staging folder after a failure, and in build/handoff/logs/ after a success.
 
 Checks
 ------

@@ -34,7 +34,7 @@ Port timing
 
 The port budgets count from the mean clock arrival at the unit's registers, which is planned at about 500 ps after the ``clk_core`` port (Specification, Clock distribution). The matrix unit, the link receive block and the memory write path must clock their port registers at that same arrival at each corner.
 
-The arrivals below were measured flat in run route3 (slices of run route6), with extracted parasitics; doc/clock_arrival.rst gives the same run's setup slacks. Each is the mean over the unit's registers behind one group of ports, each register taken midway between its early and late arrival. The budgets of that run count from the register nearest the mean over all of the unit's 33,666 flip-flops, 448.9 ps at SS and 295.0 ps at FF. The hold slack is the worst of the group's port paths over the functional and shift modes, with the neighbour's register at the mean arrival and a minimum delay of 0 outside.
+The arrivals below were measured flat on release 1.0, run release2 on commit 21726b4, with the extracted parasitics of both levels; Clock arrival, Port registers gives the same figures with the setup slacks at both corners. Each is the mean over the unit's registers behind one group of ports, each register taken midway between its early and late arrival. The budgets of that run count from the mean over all of the unit's 33,946 flip-flops, 455.8 ps at SS and 298.6 ps at FF. The slacks are the worst of the group's port paths over the functional and shift modes, with the neighbour's register at the mean arrival and a minimum delay of 0 outside.
 
 .. list-table::
    :header-rows: 1
@@ -43,46 +43,53 @@ The arrivals below were measured flat in run route3 (slices of run route6), with
      - registers
      - mean arrival at SS
      - mean arrival at FF
+     - setup slack at SS
      - hold slack at SS
      - hold slack at FF
    * - ``mwb_`` inputs
      - 1,080
-     - 453.0 ps
-     - 287.5 ps
-     - 19.9 ps
-     - -5.6 ps
+     - 447.4 ps
+     - 284.6 ps
+     - -17.6 ps
+     - 45.0 ps
+     - 25.7 ps
    * - ``mwb_ready``
      - 1
-     - 441.9 ps
-     - 277.5 ps
-     - 242.2 ps
-     - 132.5 ps
+     - 436.1 ps
+     - 279.2 ps
+     - 111.6 ps
+     - 338.1 ps
+     - 189.1 ps
    * - ``peer_`` inputs
-     - 2,226
-     - 445.6 ps
-     - 286.0 ps
-     - -1.7 ps
-     - -2.4 ps
+     - 2,227
+     - 440.8 ps
+     - 285.4 ps
+     - -28.0 ps
+     - 41.7 ps
+     - 26.8 ps
    * - ``peer_credit``
      - 1
-     - 439.2 ps
-     - 276.1 ps
-     - 173.9 ps
-     - 78.2 ps
+     - 432.1 ps
+     - 275.3 ps
+     - 388.4 ps
+     - 190.5 ps
+     - 81.1 ps
    * - ``rel_`` outputs
-     - 268
-     - 446.9 ps
-     - 285.0 ps
-     - 158.4 ps
-     - 82.1 ps
+     - 275
+     - 443.3 ps
+     - 278.2 ps
+     - 44.9 ps
+     - 188.2 ps
+     - 93.4 ps
    * - ``rel_ready``
-     - 135
-     - 434.7 ps
-     - 280.1 ps
-     - 87.0 ps
-     - 45.0 ps
+     - 13
+     - 419.7 ps
+     - 268.2 ps
+     - 14.6 ps
+     - 149.5 ps
+     - 94.3 ps
 
-The hold slack is also how far a neighbour's port register may be clocked away from the mean arrival before the port fails hold, earlier for the unit's inputs and later for its outputs. At FF neither the writeback inputs nor the peer inputs have such a margin: they miss hold by 5.6 ps and 2.4 ps with the neighbour's register at the mean arrival, and the peer inputs by 1.7 ps at SS. These misses are open in the unit. Clock arrival gives the arrivals at the slice clock pins and the SRAM clock pins at both corners.
+The hold slack is also how far a neighbour's port register may be clocked away from the mean arrival before the port fails hold, earlier for the unit's inputs and later for its outputs. Every group has at least 25.7 ps of that margin at FF and 41.7 ps at SS. The writeback and peer inputs miss setup at SS, by 17.6 ps and 28.0 ps, with the neighbour's register at the mean arrival: these misses are open in the unit (README, Open), and until they are closed a neighbour that clocks its port registers that much earlier than the mean meets them. Clock arrival gives the arrivals at the slice clock pins and the SRAM clock pins at both corners.
 
 .. list-table::
    :header-rows: 1

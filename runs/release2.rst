@@ -201,3 +201,72 @@ stage on release1's databases, at global route only, are in the commit's
 message and the README). Not yet tried: a bound on the leaves' spread
 inside a top branch, and a slew repair on the routed database that sees the
 extracted parasitics.
+
+Release 1.0
+-----------
+
+Release 1.0 is this run. In the same clone, on the same databases:
+
+- ``make release-top`` (``signoff run signoff/rsu_top.toml --release``,
+  12 threads, from 11:45 on the next day, beside the hand-off and, later,
+  the flow of the next run): SIGNOFF FAIL with 26 checks passed (lock, frozen, antenna,
+  rebuilt and faults not applicable), ended at 12:47; failed: slack (the
+  same -4.2 ps setup miss, and the output row of that commit's pending
+  list, which had nothing under it), electrical (the same slew pin at every
+  corner and mode) and ir (9.35% and 8.00%: under the release bars the open
+  ``tool:`` row counts as failed). DRC, LVS and routing passed again.
+- ``make release-slice`` had given SIGNOFF PASS with 28 checks (above).
+- ``make handoff HANDOFF_TOP_RUN=release2 HANDOFF_SLICE_RUN=release2``,
+  2 threads, 11:50 to 12:03: every check passed (both GDS files with one
+  top cell and as many instances as their databases, 88,803 and 179,778;
+  ``rsu_slice`` defined once in the top's GDS and placed four times as in
+  the database; its 186 cells and 320,206 distinct shapes equal to the
+  slice's own GDS; the read-back of 419 and 1,200 signal ports). The
+  slice's timing models and abstract in the hand-off are byte for byte the
+  views that the slice's views step wrote in this run. The manifest is
+  kept as runs/release-1.0-manifest.txt; it records commit 21726b4 "with
+  local changes", which were runs/signoff.csv (written by ``--record``) and
+  doc/clock_arrival.rst (written by ``make flat-timing`` after the run).
+
+After the release
+-----------------
+
+Two changes for the top's misses were tried on this run's databases in a
+scratch folder, outside any flow run, at 2 to 4 threads.
+
+The route patch stage of commit 500fbe7 (cells of failing paths stepped
+one threshold down in each pass, LVT to SLVT included; registers, clock
+gates and dont_touch port buffers left alone) on this run's
+``routed.odb``::
+
+  FLW-0180 route ECO: before, WC setup -12.5 ps, hold 21.5 ps; BC setup 203.1 ps, hold 10.2 ps; 1 slew and 0 capacitance misses
+  FLW-0186 route ECO: pass 1, 56 cells swapped, WC setup 5.7 ps, hold 21.5 ps; BC setup 203.1 ps, hold 10.2 ps; 1 slew and 0 capacitance misses
+  FLW-0184 route ECO: 56 cells swapped to a lower threshold, 0 of them back for hold (hold read on 56 pins), 25 SLVT cells
+  FLW-0185 route ECO: after, WC setup 5.7 ps, hold 21.5 ps; BC setup 203.1 ps, hold 10.2 ps; 1 slew and 0 capacitance misses
+
+The flow's final stage then ran on the patched database (fill, final
+report with the SLVT Liberty read by ``final_pre.tcl``, GDS merge).
+``signoff run signoff/rsu_top.toml --only lvs,slack,electrical`` on it gave:
+
+- slack: setup +6.2 ps and hold +10.2 ps over every mode and corner
+  (release2: -4.2 ps); the check failed only because the setup row of
+  signoff/pending no longer had anything under it.
+- electrical: open on the one slew pin, as before; the slew buffer belongs
+  to the detailed-route hook, which this test did not run again.
+- lvs: failed, 48 cells out of place in the GDS, all SLVT: the merge had
+  streamed the final DEF without the SLVT abstract and made empty stand-ins
+  of those cells (the merge's log warned "Macro not found in LEF file").
+  Commit 60e43b8 gives the merge the SLVT abstract; the merge of the same
+  DEF then warned of no missing macro, and ``--only lvs`` on its GDS gave
+  PASS (7 of 7 items).
+
+The detailed-route hook's slew buffer (commit 500fbe7) on this run's first
+routed database (``5_2_route_first.odb``) with its extracted parasitics:
+``report_check_types`` listed the one pin at 366.3 ps, the hook put one
+BUFx4f at (121.2, 202.9) um, halfway from the repeater to the register,
+and legalisation moved it by less than 0.2 um; after an incremental global
+route, on global-route estimates, no pin was over the slew limit. The
+second detailed route that the hook would run was not run here.
+
+Run release3, a whole ``make signoff`` started on commit 60e43b8, is the
+first run with both changes.

@@ -35,5 +35,6 @@ release1,rsu_top,"make signoff in a fresh clone, 13 threads, tree stage on commi
 route5,rsu_top,"detailed route again on release1's global route (13 threads, commit 9eae946) with the extraction outside the router's session, then the threshold-swap ECO and GDS (d88713d); whole sign-off run with --record on d88713d: SIGNOFF FAIL (26 passed; slack failed on the stale setup row and the open output row; ir open); again on 128a71d with that row removed: SIGNOFF OPEN (26 passed; slack and ir open)",-14.5,,5.1,0,0,6450,37295,rsu_top-route5.rst
 tree8,rsu_slice,"tree-stage trial from route7's placement (clusters of two gates, gates balanced on their own paths), global and detailed route, measured on an extraction of the routed database; not signed off: register clock spread 41.1 ps at SS against route7's 102.3",20.0,,4.6,,,,,rsu_slice-tree-route7.rst
 release2,rsu_slice,"make signoff in a fresh clone on commit 21726b4 (14 threads, 54 min to views), clock gates in twos balanced on their own paths; whole sign-off run with --record: SIGNOFF PASS (27 checks), --release: SIGNOFF PASS (28 checks); register clock skew 41.5 ps",20.0,0.0,4.6,0,0,4837,,release2.rst
-release2,rsu_top,"make signoff in a fresh clone on commit 21726b4 (13 threads, 3 h 9 min to GDS, the whole make signoff 5 h 1 min); whole sign-off run with --record: SIGNOFF FAIL (25 passed; slack failed on peer_slot[3] to u_sequencer.candidate_flags_q[8] and the stale output row, electrical on one data slew pin; ir open); flat skew 117.8 ps",-4.2,-4.9,10.2,0,0,6394,36656,release2.rst
+release2,rsu_top,"make signoff in a fresh clone on commit 21726b4 (13 threads, 3 h 9 min to GDS, the whole make signoff 5 h 1 min); whole sign-off run with --record: SIGNOFF FAIL (25 passed; slack failed on peer_slot[3] to u_sequencer.candidate_flags_q[8] and the stale output row, electrical on one data slew pin; ir open); --release: SIGNOFF FAIL (26 passed; failed slack, electrical, ir); release 1.0 with make handoff; flat skew 117.8 ps",-4.2,-4.9,10.2,0,0,6394,36656,release2.rst
 trunk9,rsu_top,"tree and global-route stages of commit abaa211 (chained trunk legs, slice pin balance after the last global route) on release2's placement, 13 threads; slice pins 13.2 ps apart on the final global route before the hook and 8.7 after (release2 routed: 36.8); not routed",-15.5,,7.6,0,,,,rsu_top-trunk9.rst
+slvt-patch1,rsu_top,"route patch of commit 500fbe7 (threshold steps down to SLVT) and the final stage on release2's routed database, in a scratch folder; signoff --only lvs,slack,electrical: setup +6.2 ps (56 cells swapped, 25 to SLVT), slew open on the same pin, LVS failed on 48 SLVT cells out of place in the GDS; the merge of commit 60e43b8 then passed LVS",6.2,,10.2,,,,,release2.rst
