@@ -3,6 +3,7 @@
 #   [FLAT_ESTIMATE=1] [FLAT_JOBS=1] [FLAT_OUT=build/checks/flat]
 #   [FLAT_BUDGETS=doc/specification.rst] [FLAT_DOC=doc/clock_arrival.rst FLAT_RUN_NAME=name]
 #   [FLAT_COMMIT=hash] sta -no_splash -exit scripts/flat_timing.tcl
+source flow/common/annotation.tcl
 set insertion_limit_ps 600.0
 set skew_limit_ps 100.0
 set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -193,53 +194,11 @@ if {[info exists ::env(FLAT_RUN)]} {
   # A driver without one (the tree's dummy loads, unread input bits) has no
   # net to annotate and is left out.
   report_parasitic_annotation -report_unannotated > $::env(FLAT_REPORT).annotation
-  set file [open $::env(FLAT_REPORT).annotation]
-  set annotation [read $file]
-  close $file
-  if {![regexp {Found (\d+) unannotated drivers} $annotation] || \
-      ![regexp {Found (\d+) partially unannotated drivers} $annotation]} {
-    fail_run "unparsed parasitic annotation report at $corner $mode"
-  }
-  set unannotated 0
-  set partial 0
-  set dangling 0
-  set section ""
-  foreach line [split $annotation "\n"] {
-    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
-      set section [expr {$partly eq "" ? "none" : "partial"}]
-      continue
-    }
-    set name [string trim $line]
-    if {$name eq "" || $section eq ""} {
-      continue
-    }
-    if {$section eq "partial"} {
-      incr partial
-      continue
-    }
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      fail_run "unannotated driver $name not found at $corner $mode"
-    }
-    set loads 0
-    foreach vertex [$pin vertices] {
-      if {$vertex eq "NULL"} {
-        continue
-      }
-      set edges [$vertex out_edge_iterator]
-      while {[$edges has_next]} {
-        if {[[$edges next] role] eq "wire"} {
-          incr loads
-        }
-      }
-      $edges finish
-    }
-    if {$loads == 0} {
-      incr dangling
-    } else {
-      incr unannotated
-    }
-  }
+  set annotation [parasitic_annotation $::env(FLAT_REPORT).annotation \
+    [list apply {{text} { fail_run "$text at $::corner $::mode" }}]]
+  set unannotated [llength [dict get $annotation loaded]]
+  set partial [llength [dict get $annotation partial]]
+  set dangling [llength [dict get $annotation dangling]]
 
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set setup_total [expr {[sta::total_negative_slack_cmd max] * 1e12}]

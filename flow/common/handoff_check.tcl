@@ -9,6 +9,7 @@ proc fail {text} {
   puts "handoff: $text"
   exit 1
 }
+source flow/common/annotation.tcl
 
 # kit and macro abstracts, slow libraries, the netlist
 foreach lef $::env(HANDOFF_LEFS) {
@@ -35,46 +36,12 @@ if {![llength $ports]} {
 # tree's dummy loads and the unread outputs of a slice pair.
 read_spef $views/${design}_SS.spef
 report_parasitic_annotation -report_unannotated > $work/$design.annotation
-set file [open $work/$design.annotation]
-set annotation [read $file]
-close $file
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  fail "unparsed parasitic annotation report in $work/$design.annotation"
+set annotation [parasitic_annotation $work/$design.annotation fail]
+if {[llength [dict get $annotation partial]] > 0} {
+  fail "${design}_SS.spef leaves [llength [dict get $annotation partial]] drivers partly annotated"
 }
-if {$partial > 0} {
-  fail "${design}_SS.spef leaves $partial drivers partly annotated"
-}
-set section ""
-foreach line [split $annotation "\n"] {
-  if {[regexp {^Found \d+ unannotated} $line]} {
-    set section drivers
-    continue
-  }
-  if {[regexp {^Found} $line]} {
-    set section ""
-    continue
-  }
-  set name [string trim $line]
-  if {$section eq "" || $name eq ""} {
-    continue
-  }
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    fail "unannotated driver $name not found"
-  }
-  foreach vertex [$pin vertices] {
-    if {$vertex eq "NULL"} {
-      continue
-    }
-    set edges [$vertex out_edge_iterator]
-    while {[$edges has_next]} {
-      if {[[$edges next] role] eq "wire"} {
-        fail "${design}_SS.spef has no parasitics for $name, which drives a load"
-      }
-    }
-    $edges finish
-  }
+if {[llength [dict get $annotation loaded]] > 0} {
+  fail "${design}_SS.spef has no parasitics for [lindex [dict get $annotation loaded] 0], which drives a load"
 }
 
 # constraints of both modes

@@ -81,7 +81,7 @@ The RTL was frozen at commit b430727 and changed once since, for the reason reco
 - The sustained figure holds for rows sent in order with alternating halves. With halves in random order the crossbar's half conflicts bound the rate near 75% (the specification, Throughput).
 - The bench judges that a local step has ended by a margin of 32 quiet cycles, because no port shows that event. A wrong guess can only cause a false stall, never hide a fault.
 - The slice's mutant 91 test judges lost cycles against the specification's Pipeline rule (read first, one write waiting), which the interface chapter does not state. The bench's no-bubble check after a release stall comes from the design review's case 2, not from the interface chapter, and it met its case only twice in its run.
-- Duplicates left: the top's scan stitching repeats part of flow/common/scan_stitch.tcl and its synchroniser rule; the SPEF annotation walk in flow/common/handoff_check.tcl repeats one in scripts/flat_timing.tcl. The `duplicates` tool also pairs the release queue's declarations and entry block with those of the other queues by shape alone. The repeated `clock_arrival` of the two levels' tree scripts is now one procedure in flow/common/clock_procs.tcl.
+- Duplicates left: the top's scan stitching repeats part of flow/common/scan_stitch.tcl and its synchroniser rule. The SPEF annotation walk of the hand-off's read-back and of flat timing is now one procedure (flow/common/annotation.tcl): on release2's databases flat timing gave the same figures and boundary tables, the hand-off the same checks and views (the SPEF's date line apart, and three macro derate lines of the written top SDC in another order, which the SDC writer does not keep from run to run), and the read-back failed on a copy of the slice's SPEF without one loaded net. The `duplicates` tool also pairs the release queue's declarations and entry block with those of the other queues by shape alone. The repeated `clock_arrival` of the two levels' tree scripts is now one procedure in flow/common/clock_procs.tcl.
 
 ## Building and testing
 
