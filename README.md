@@ -11,18 +11,6 @@ The picture is the routed top of run release2 (`scripts/layout_boxes.tcl` and `s
 - **rsu_slice** (release2): `signoff run signoff/rsu_slice.toml --record` gave **SIGNOFF PASS** (27 checks passed; setup +20.0 ps, hold +4.6 ps, IR 0.225%, 58.6 mW, register clock skew 41.5 ps), and `--release` (`make release-slice`) gave **SIGNOFF PASS** (28 passed). The clone had no locked limits beside it, so these runs marked `lock` not applicable; `signoff lock` in the project's checkout gives LOCK PASS.
 - **rsu_top** (release2): `signoff run signoff/rsu_top.toml --record` gave **SIGNOFF FAIL** with 25 checks passed: `slack` failed on setup at SS, -4.2 ps from `peer_slot[3]` to `u_sequencer.candidate_flags_q[8]` and -0.6 ps to `[9]`, and on the pending row of the `rel_data` outputs, which now meet setup (+21 ps) and whose row is removed; `electrical` failed on one pin's data slew, 365.9 ps against 320 at `u_crossbar.g_slice[2].data_q[16]`; `ir` is open on its `tool:` row (9.35% and 8.00%). Routing, DRC and LVS are clean, hold is +10.2 ps, power 292.9 mW. Both misses now stand in signoff/pending with their causes. With that list, `signoff run signoff/rsu_top.toml --only slack,electrical,ir` on the same databases gave SIGNOFF PARTIAL (`--only` leaves the other checks out) with all three checks open and none failed. `--release` (`make release-top`) gave **SIGNOFF FAIL** with 26 checks passed: slack and electrical on the same items (and slack on the output row that commit 21726b4 still listed), and ir, whose open `tool:` row counts as failed under the release bars.
 
-## RTL freeze
-
-The RTL was frozen at commit b430727 and changed once since, for the reason recorded in runs/rsu_top-route3.rst: the writeback ingress, the peer ingress and the release output no longer let `mwb_valid`, `peer_valid` or `rel_ready` reach a clock-gate enable (doc/design_review.rst, Port paths into clock-gate enables). Commit f55775e carries that change, and commit 796b9f0 adds the release queue's read-pointer copies that the review proposed (case 13); commit 796b9f0 is the new RTL freeze. The floorplan gives this outline:
-
-| figure | value |
-|---|---|
-| top die, width x height | 361.584 x 393.12 um |
-| notch, north-east corner, width x height | 120.744 x 130.95 um (from x = 240.84, y = 262.17) |
-| top die_area_um2, as the sign-off command measures it (the bounding box of the L) | 142,146 (the L itself 126,335) |
-| slice die, width x height | 115.56 x 176.04 um (die_area_um2 20,343) |
-| slice utilisation (sign-off's figure, placed) | 54.0% |
-
 ## Targets and results
 
 | target | limit | measured | run |
@@ -82,6 +70,18 @@ The RTL was frozen at commit b430727 and changed once since, for the reason reco
 - The bench judges that a local step has ended by a margin of 32 quiet cycles, because no port shows that event. A wrong guess can only cause a false stall, never hide a fault.
 - The slice's mutant 91 test judges lost cycles against the specification's Pipeline rule (read first, one write waiting), which the interface chapter does not state. The bench's no-bubble check after a release stall comes from the design review's case 2, not from the interface chapter, and it met its case only twice in its run.
 - Duplicates left: the top's scan stitching repeats part of flow/common/scan_stitch.tcl and its synchroniser rule. The SPEF annotation walk of the hand-off's read-back and of flat timing is now one procedure (flow/common/annotation.tcl): on release2's databases flat timing gave the same figures and boundary tables, the hand-off the same checks and views (the SPEF's date line apart, and three macro derate lines of the written top SDC in another order, which the SDC writer does not keep from run to run), and the read-back failed on a copy of the slice's SPEF without one loaded net. The `duplicates` tool also pairs the release queue's declarations and entry block with those of the other queues by shape alone. The repeated `clock_arrival` of the two levels' tree scripts is now one procedure in flow/common/clock_procs.tcl.
+
+## RTL freeze and floorplan
+
+The RTL was frozen at commit b430727 and changed once since, for the reason recorded in runs/rsu_top-route3.rst: the writeback ingress, the peer ingress and the release output no longer let `mwb_valid`, `peer_valid` or `rel_ready` reach a clock-gate enable (doc/design_review.rst, Port paths into clock-gate enables). Commit f55775e carries that change, and commit 796b9f0 adds the release queue's read-pointer copies that the review proposed (case 13); commit 796b9f0 is the new RTL freeze. The floorplan gives this outline:
+
+| figure | value |
+|---|---|
+| top die, width x height | 361.584 x 393.12 um |
+| notch, north-east corner, width x height | 120.744 x 130.95 um (from x = 240.84, y = 262.17) |
+| top die_area_um2, as the sign-off command measures it (the bounding box of the L) | 142,146 (the L itself 126,335) |
+| slice die, width x height | 115.56 x 176.04 um (die_area_um2 20,343) |
+| slice utilisation (sign-off's figure, placed) | 54.0% |
 
 ## Building and testing
 
