@@ -58,7 +58,7 @@ The picture is the routed top of run release2 (`scripts/layout_boxes.tcl` and `s
 
 - The top is not signed off. In run release2 it fails two checks, each on a new item, both now in signoff/pending. Setup misses by 4.2 ps at SS from `peer_slot[3]` to `u_sequencer.candidate_flags_q[8]` (and 0.6 ps to `[9]`): both registers hang on a leaf of the ungated quarter `top_ungated3`, whose early clock arrival at SS is 394.0 ps against a late arrival of 468.6 ps at the register that the port budgets count from, and every cell of the path is LVT already, so the route patch stage's RVT-to-LVT swaps found nothing on it. The top balances its branches by their mean arrival, and no run has bounded the spread of the leaves inside a branch. Data slew misses on one pin, 365.9 ps against 320 at `u_crossbar.g_slice[2].data_q[16]`, at the end of 137 um of wire from its repeater: the detailed-route hook's `repair_design` found the violation and inserted nothing, since it ran without estimated parasitics (EST-0027), and calling it on the extracted parasitics in a scratch session stopped with RSZ-0074.
 - Second attempts at both, after release 1.0 and not yet in a whole run: commit 500fbe7 lets the route patch stage step a failing path's cells down to SLVT (the specification allows 25% of cells; registers, clock gates and port buffers keep their threshold), and the detailed-route hook puts a buffer halfway along each wire whose load pins are over the slew limit on the extracted parasitics. On release2's routed top the new patch swapped 56 cells (25 to SLVT, none taken back for hold) and took the flow's setup from -12.5 ps to +5.7 ps; sign-off on that database (`--only slack,electrical,lvs`) read setup +6.2 ps and hold +10.2 ps at SS and FF, and its LVS found the 48 SLVT cells out of place in the GDS, which the merge had streamed without their abstract; commit 60e43b8 gives the merge that abstract, and LVS then passed (7 of 7 items). The slew buffer was tried on release2's first routed database with its extracted parasitics: one BUFx4f halfway along the 137 um wire, and no slew miss on global-route estimates after an incremental global route; it has not been detailed-routed yet (runs/release2.rst, After the release).
-- Run release3, a whole `make signoff` in a fresh clone of commit 60e43b8 (the SLVT route patch, the slew buffer and the chained trunk legs), started in this session at 12:28 and had not ended when this was written; its build is kept outside the repository for the next session. Its slice came out bit-identical to release2's (the same database files) and its sign-off with `--record` gave SIGNOFF PASS (27 checks). The top's tree and global route repeated trial trunk9's figures (slice pins 8.7 ps apart after the hook on the last global route; setup -14.8 ps there on the same endpoint). The detailed-route hook read setup -7.1 ps at SS and hold +3.0 ps at FF after its repair (196 cells added), and one slew miss that is no data pin: `clock_skew373/A` at 320.2 ps against 320, on the staging macros' clock branch `top_macro_out`, whose driver at the top's root reaches delay buffers up to about 230 um away over 56.7 fF of wire. The new slew buffer leaves clock nets to the tree, and `repair_design` did not mend it, so that branch needs a repeater on its long wire before the branch is balanced. The route patch stage then read setup -19.5 ps on the extracted parasitics and swapped 178 cells (57 to SLVT, none taken back for hold) to reach +5.7 ps in its own reading, hold unchanged. The rest of the final stage, the sign-off and the checks are left to the next session. The slice flow took 1 h 15 min here, against 54 min in release2, beside the release bars, CI and scratch runs of this session, so this run does not measure the 5-hour aim.
+- Run release3, a whole `make signoff` in a fresh clone of commit 60e43b8 (the SLVT route patch, the slew buffer and the chained trunk legs), started in this session at 12:28 and had not ended when this was written; its build is kept outside the repository for the next session. Its slice came out bit-identical to release2's (the same database files) and its sign-off with `--record` gave SIGNOFF PASS (27 checks). The top's tree and global route repeated trial trunk9's figures (slice pins 8.7 ps apart after the hook on the last global route; setup -14.8 ps there on the same endpoint). The detailed-route hook read setup -7.1 ps at SS and hold +3.0 ps at FF after its repair (196 cells added), and one slew miss that is no data pin: `clock_skew373/A` at 320.2 ps against 320, on the staging macros' clock branch `top_macro_out`, whose driver at the top's root reaches delay buffers up to about 230 um away over 56.7 fF of wire. The new slew buffer leaves clock nets to the tree, and `repair_design` did not mend it, so that branch needs a repeater on its long wire before the branch is balanced. The route patch stage then read setup -19.5 ps on the extracted parasitics and swapped 178 cells (57 to SLVT, none taken back for hold) to reach +5.7 ps in its own reading, hold unchanged. The final stage wrote the top's database and GDS at 17:28; the top's sign-off, the checks, the release bars and the hand-off are left to the next session. The slice flow took 1 h 15 min here, against 54 min in release2, beside the release bars, CI and scratch runs of this session, so this run does not measure the 5-hour aim.
 - Static IR drop: sign-off's 9.35% (VDD) and 8.00% (VSS) in release2 (release1 9.36% and 8.01%) come from its model of a hardened block, which draws each slice's 83.8 mA at one node tied to the middle of each of its 19 M5 pins, 1.3 to 1.9 um from the nearest of the top's via rows. The solver's own node and current files put 34 to 35 mV in that piece of pin; with only the pins' metal made ideal the same network reads 1.56% and 2.39%, and with the top's grid made ideal the pin model alone reads 2.8% to 3.8% (runs/ir-release1.rst). So the row is a `tool:` row, and `make ir-hierarchy` stands in (run again on route5's databases with signoff 1.6d: 9.3616% and 8.0124% once more, at the nodes of slices 3 and 1 as before): top part 1.718% and 2.391% against 2.5%, sums 2.518% and 2.586% against 3% on release1, whose grid route5 keeps. That check also shows a weakness of the design: the top joins each slice pin only at 16 M6 rows 10.8 um apart, while the slice's own run feeds its pins over their whole length, and the M5 between the rows adds an estimated 0.57% and 0.54%, so the slice's part comes to 0.800% and 0.773% against its 0.5% share (not judged by the check). Denser M6 rows over the slices would cut that part.
 - Flat timing and slice port budgets (release2, both levels on sign-off's extracted parasitics): hold +2.6 ps and insertion 541.9 ps are met; setup -28.0 ps (func, SS, the same `peer_slot[3]` path, whose budget counts from the mean over both levels' registers), skew 117.8 ps at SS against 100 (route5: 174.8 ps), and five budget parts are missed (Targets above). The skew now comes mostly from the trunk: the slices' own spread fell to 41.5 ps, but slices 0 and 2 average 518.5 and 515.2 ps against 481.5 and 487.6 for slices 1 and 3, because the two west legs are routed with long detours (runs/rsu_top-tree-release1.rst). After release2 the tree stage builds each leg as a chain of BUFx12f every 30 um, with one chain shared by the two west slices, and a new hook after the flow's last global route puts delay buffers ahead of the early legs' tails, routed incrementally, and moves the top's root by the pins' mean shift (commit 1fba74d). On route5's tree-stage database at global route that put the four pins within 3.6 ps, where the two-buffer legs read 46 to 112 ps apart from one global route to the next; the tree stage with the chains ran through on release1's placement (slice pins within 5 ps on estimates). Trial trunk9 (runs/rsu_top-trunk9.rst) ran the tree and global-route stages of commit abaa211 on release2's placement: the chained legs came 13.2 ps apart on the flow's last global route (release2's routed pins 36.8 ps), the hook's one buffer left them 8.7 ps apart, and the top's registers came 30.7 ps later at the tree stage than in release2. No detailed route has the chains yet. `rst_sync_n`'s outside part (600.3 ps against 500) is a new miss, as the slices' pins moved later. doc/clock_arrival.rst is generated from release2.
 - The flow's port reference: each stage takes the register nearest the mean arrival on its own parasitics, and the registers taken at the tree stage and on global routes lie 18 ps after sign-off's on extracted parasitics, so the flow's repair saw the outputs 18 ps better than sign-off. Route5's ECO reads the SDC again on extracted parasitics before it repairs; the stages before it still count from their own registers.
