@@ -29,6 +29,7 @@ OWN = {
     "ROUTE_PATCH_LEF": ["final"],
     "ROUTE_PATCH_WC_LIBS": ["final"],
     "ROUTE_PATCH_BC_LIBS": ["final"],
+    "ROUTE_PATCH_CLOCK_SLEW": ["final"],
     "SLICE_CLOCK_INSERTION_FILE": ["cts", "grt"],
 }
 

@@ -101,6 +101,10 @@ export ROUTE_PATCH_VT = SLVT
 export ROUTE_PATCH_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export ROUTE_PATCH_WC_LIBS = $(subst PLACEHOLDER,SL,$(WC_NLDM_LIB_FILES_T))
 export ROUTE_PATCH_BC_LIBS = $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T))
+# clock loads over this slew (ps) on the flow's extraction at the slow corner
+# get their driver one threshold down: sign-off's limit is 320 ps there, and
+# the flow's extraction read release3's worst clock pin 0.2 ps under sign-off's
+export ROUTE_PATCH_CLOCK_SLEW = 310
 # The GDS merge streams the final DEF with the abstracts that it is given, and
 # streamed the SLVT cells of the route patch as empty stand-ins away from
 # their places (sign-off's LVS found 48 cells out of place on release2's

@@ -1,4 +1,4 @@
-# Setup ECO on the routed top
+# Setup and clock slew ECO on the routed top
 # Cells on failing setup paths go one threshold down, RVT to LVT and LVT to
 # SLVT. The flavours share every shape but the threshold layer, so no wire
 # moves and the routing stays as the router left it. The top is built from
@@ -41,6 +41,84 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
+
+# Clock loads over the slew target at the slow corner: the net's driver goes
+# one threshold down, which strengthens it in the same footprint. Run release3
+# left one such pin, clock_skew373/A on the staging macros' branch
+# top_macro_out, at 320.4 ps against sign-off's 320 at SS, behind 408 um of
+# wire (mostly M5 and M6) from the root buffer to five delay buffers. The
+# target lies under sign-off's limit by the difference between this flow's
+# extraction and sign-off's. This comes before the setup passes, which then
+# time the paths on the new clock arrivals; if the worst hold slack of a
+# corner falls under the margin and below its value before, the swaps go back.
+proc clock_slew_drivers {target} {
+  set drivers [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set over 0
+    set sta_net [get_nets -quiet [$net getName]]
+    if {[llength $sta_net] != 1} {
+      utl::error FLW 196 "route ECO: clock net [$net getName] not found in timing"
+    }
+    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+      foreach rf {rise fall} {
+        set slew [get_property $pin slew_max_$rf]
+        if {![string is double -strict $slew]} {
+          utl::error FLW 196 "route ECO: no $rf slew at [get_full_name $pin]"
+        }
+        if {[sta::time_ui_sta $slew] * 1e12 > $target} {
+          set over 1
+        }
+      }
+    }
+    if {!$over} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} {
+        dict set drivers [[$iterm getInst] getName] [$net getName]
+      }
+    }
+  }
+  return $drivers
+}
+if {![info exists ::env(ROUTE_PATCH_CLOCK_SLEW)] || ![string is double -strict $::env(ROUTE_PATCH_CLOCK_SLEW)]} {
+  utl::error FLW 197 "route ECO: ROUTE_PATCH_CLOCK_SLEW is not a number"
+}
+set hold_before {}
+foreach corner $::env(CORNERS) {
+  lappend hold_before [sta::worst_slack_scene [sta::find_scene $corner] min]
+}
+set clock_swaps {}
+dict for {name net} [clock_slew_drivers $::env(ROUTE_PATCH_CLOCK_SLEW)] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch]} {
+    utl::warn FLW 198 "route ECO: clock driver $name of $net is dont_touch and keeps $master"
+    continue
+  }
+  if {![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin]
+      && ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+    utl::warn FLW 198 "route ECO: clock driver $name of $net is $master, which has no lower threshold"
+    continue
+  }
+  replace_cell [get_cells $name] $twin
+  lappend clock_swaps [list $name $master]
+  utl::info FLW 199 "route ECO: clock driver $name of $net from $master to $twin"
+}
+set worse 0
+foreach corner $::env(CORNERS) before $hold_before {
+  set after [sta::worst_slack_scene [sta::find_scene $corner] min]
+  if {$after < $before && $after * 1e12 < $::env(HOLD_SLACK_MARGIN)} {
+    set worse 1
+  }
+}
+if {$worse} {
+  foreach swap $clock_swaps {
+    replace_cell [get_cells [lindex $swap 0]] [lindex $swap 1]
+  }
+  utl::warn FLW 198 "route ECO: [llength $clock_swaps] clock driver swaps went back for hold"
+}
+set left [dict size [clock_slew_drivers $::env(ROUTE_PATCH_CLOCK_SLEW)]]
+utl::info FLW 199 "route ECO: [llength $clock_swaps] clock drivers one threshold down, $left clock nets still with loads over $::env(ROUTE_PATCH_CLOCK_SLEW) ps, [slack_figures]"
 
 # The resizer's own threshold swap starts incremental global routing, which
 # stops with signal 11 on a routed database (GlobalRouter::addDirtyNet), so
