@@ -50,10 +50,20 @@ add_pdn_connect -grid staging -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid staging -layers {M7 M8}
 
 # slices
-# Each slice brings its grid up to M5 straps, which the top's M6 straps cross.
+# Each slice brings its grid up to M5 supply pins, 171.7 um long, which M6
+# pairs of the slices' own grid cross every 5.4 um, twice as dense as the
+# top's M6 elsewhere; pdngen then leaves the top's M6 off the slices. With the
+# top's M6 at 10.8 um, the M5 between two rows added about 0.57% of drop, so
+# that the slice's part of the top's drop came to 0.80% against its 0.5% share
+# (make ir-hierarchy, release1). The offset, from the slice's lower edge in
+# both orientations, puts a pair astride the middle of the pins (88.02 um),
+# where sign-off's solver draws the whole slice's current: the VDD strap's
+# centre 0.05 um from it, the VSS strap's 0.34 um.
 # The halo is 1.08 above and below. At 2.16 the band's M5 straps were cut on
 # the centre line of the VSS rail at the halo's edge, lost their vias to it,
 # and left that rail hanging from the stem's straps.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells rsu_slice \
   -halo {2.16 1.08 2.16 1.08}
+add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.284
 add_pdn_connect -grid slices -layers {M5 M6}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
