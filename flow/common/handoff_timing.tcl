@@ -33,4 +33,6 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 if {$corner eq "WC"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  source flow/common/supply_pins.tcl
+  feed_supply_pins $design $out/$design.lef
 }

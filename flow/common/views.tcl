@@ -34,6 +34,8 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "WC"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+  source flow/common/supply_pins.tcl
+  feed_supply_pins $::env(DESIGN_NAME) $views/$::env(DESIGN_NAME).lef
 
   # The mean clock arrival at the block's registers, as sign-off measures it
   # (with the SDC's driving cells), for the level above, whose tree clocks

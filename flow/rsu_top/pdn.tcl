@@ -55,15 +55,18 @@ add_pdn_connect -grid staging -layers {M7 M8}
 # top's M6 elsewhere; pdngen then leaves the top's M6 off the slices. With the
 # top's M6 at 10.8 um, the M5 between two rows added about 0.57% of drop, so
 # that the slice's part of the top's drop came to 0.80% against its 0.5% share
-# (make ir-hierarchy, release1). The offset, from the slice's lower edge in
-# both orientations, puts a pair astride the middle of the pins (88.02 um),
-# where sign-off's solver draws the whole slice's current: the VDD strap's
-# centre 0.05 um from it, the VSS strap's 0.34 um.
+# (make ir-hierarchy, release1). The rows are the slice's feed
+# (flow/rsu_slice/feed.tcl), whose abstract gives as supply pins only the
+# pieces of its straps under them; one pair lies astride the middle of the
+# pins (88.02 um from the slice's edge in both orientations).
 # The halo is 1.08 above and below. At 2.16 the band's M5 straps were cut on
 # the centre line of the VSS rail at the halo's edge, lost their vias to it,
 # and left that rail hanging from the stem's straps.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells rsu_slice \
   -halo {2.16 1.08 2.16 1.08}
-add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.284
+source flow/rsu_slice/feed.tcl
+add_pdn_stripe -grid slices -layer [dict get $::supply_feed layer] \
+  -width [dict get $::supply_feed width] -spacing [dict get $::supply_feed spacing] \
+  -pitch [dict get $::supply_feed pitch] -offset [dict get $::supply_feed offset]
 add_pdn_connect -grid slices -layers {M5 M6}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
