@@ -6,9 +6,13 @@ NUM_CORES := 4
 # Threads of each run in make signoff on this 15-core machine. A flow run
 # repeats exactly only at the same count, so each is pinned. The slice's flow
 # runs alone, the slice's sign-off beside the top's flow, and the top's
-# sign-off beside the checks that don't read its folder.
+# sign-off beside the checks that don't read its folder. The slice's sign-off
+# ends about 25 minutes into the top's route stage (release2 and release3),
+# whose global-route repair runs mostly on one thread; the detailed route
+# then runs alone, so the top's route stage takes every thread.
 NUM_CORES_rsu_slice := 14
 NUM_CORES_rsu_top := 13
+NUM_CORES_ROUTE_rsu_top := 15
 SIGNOFF_THREADS_rsu_slice := 2
 SIGNOFF_THREADS_rsu_top := 12
 

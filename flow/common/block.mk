@@ -17,6 +17,9 @@ orfs_vars = DESIGN_CONFIG=flow/$(notdir $(1))/config.mk WORK_HOME=build/$(1) FLO
 orfs = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(call orfs_vars,$(1))
 ORFS_VARS = $(call orfs_vars,$*)
 ORFS = $(call orfs,$*)
+# a block may route with another thread count (NUM_CORES_ROUTE_NAME), when
+# nothing else runs beside its routing; the route stage's hash counts it
+route_cores = $(NUM_CORES_ROUTE_$(block))
 RESULTS = build/$*/results/asap7/$(block)/base
 STAGE_HASH = FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/common/stage_hash.py
 
@@ -49,7 +52,7 @@ build/%/hash/cts: build/%/placed.odb FORCE
 	$(call update_hash,cts,build/$*/placed.odb build/$*/placed.sdc)
 
 build/%/hash/route: build/%/cts.odb FORCE
-	$(call update_hash,route,build/$*/cts.odb build/$*/cts.sdc)
+	$(call update_hash,route,build/$*/cts.odb build/$*/cts.sdc $(if $(route_cores),ROUTE_CORES=$(route_cores)))
 
 build/%/hash/final: build/%/routed.odb FORCE
 	$(call update_hash,final,build/$*/routed.odb build/$*/routed.sdc)
@@ -79,7 +82,7 @@ build/%/cts.odb: build/%/hash/cts
 	cp $(RESULTS)/4_cts.odb $@
 
 build/%/routed.odb: build/%/hash/route
-	$(ORFS) do-route
+	$(ORFS) $(if $(route_cores),NUM_CORES=$(route_cores)) do-route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl REPORT_STAGE=route RUN_LOG_NAME_STEM=5_report
 	cp $(RESULTS)/5_route.sdc build/$*/routed.sdc
 	cp $(RESULTS)/5_route.odb $@
