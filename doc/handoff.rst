@@ -31,6 +31,8 @@ Release 1.0 is made from run release2 (runs/release2.rst): one ``make signoff`` 
 
 ``make handoff`` took 13 minutes at two threads beside the top's release bars. Every check below passed: both GDS files with one top cell and as many instances as their databases (88,803 and 179,778), ``rsu_slice`` defined once in the top's GDS and placed four times as in the database, its 186 cells and 320,206 distinct shapes equal to the slice's own GDS, and the read-back of 419 slice ports and 1,200 top ports in netlist, abstract and timing models. The slice's timing models and abstract are byte for byte those that the slice's views step wrote for the top's flow in the same run.
 
+A later hand-off was written from run release3 (runs/release3.rst), whose top's last stage ran on commit 55fd606 after the rest of the run had been built from 60e43b8; it is therefore no release. Every check of the rule passed on it.
+
 Open items of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -76,7 +78,7 @@ Each level hands off the same set of files, where ``NAME`` is ``rsu_top`` or ``r
    * - abstract
      - ``NAME.lef``
      - none
-     - ``write_abstract_lef -bloat_occupied_layers`` on the routed database
+     - ``write_abstract_lef -bloat_occupied_layers`` on the routed database. From commit 22f54a2 the slice's supply pins in it are only the pieces of its M5 straps under the top's M6 rows (``flow/rsu_slice/feed.tcl``, ``flow/common/supply_pins.tcl``), as in the views that the slice's flow writes; the rest of each strap lies under the M5 obstruction. The top's LEF keeps its pins as written
    * - timing models
      - ``NAME_WC.lib``, ``NAME_TC.lib``, ``NAME_BC.lib``
      - SS, TT, FF, in func mode

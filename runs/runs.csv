@@ -38,3 +38,7 @@ release2,rsu_slice,"make signoff in a fresh clone on commit 21726b4 (14 threads,
 release2,rsu_top,"make signoff in a fresh clone on commit 21726b4 (13 threads, 3 h 9 min to GDS, the whole make signoff 5 h 1 min); whole sign-off run with --record: SIGNOFF FAIL (25 passed; slack failed on peer_slot[3] to u_sequencer.candidate_flags_q[8] and the stale output row, electrical on one data slew pin; ir open); --release: SIGNOFF FAIL (26 passed; failed slack, electrical, ir); release 1.0 with make handoff; flat skew 117.8 ps",-4.2,-4.9,10.2,0,0,6394,36656,release2.rst
 trunk9,rsu_top,"tree and global-route stages of commit abaa211 (chained trunk legs, slice pin balance after the last global route) on release2's placement, 13 threads; slice pins 13.2 ps apart on the final global route before the hook and 8.7 after (release2 routed: 36.8); not routed",-15.5,,7.6,0,,,,rsu_top-trunk9.rst
 slvt-patch1,rsu_top,"route patch of commit 500fbe7 (threshold steps down to SLVT) and the final stage on release2's routed database, in a scratch folder; signoff --only lvs,slack,electrical: setup +6.2 ps (56 cells swapped, 25 to SLVT), slew open on the same pin, LVS failed on 48 SLVT cells out of place in the GDS; the merge of commit 60e43b8 then passed LVS",6.2,,10.2,,,,,release2.rst
+release3,rsu_slice,"make signoff in a fresh clone on commit 60e43b8 (14 threads, 1 h 15 min to views beside other work); databases bit for bit those of release2; --record: SIGNOFF PASS (27 checks), --release: SIGNOFF PASS (28 checks)",20.0,0.0,4.6,0,0,4837,,release3.rst
+release3,rsu_top,"make signoff in the same clone on commit 60e43b8 to GDS (3 h 45 min beside other work), cut off by the session's end in sign-off; the final stage again on commit 55fd606 with the route patch's clock-driver step (top_macro to SLVT); --record: SIGNOFF OPEN (27 passed; ir open on its tool: row, 9.35% and 8.00%); setup and slew closed; flat skew 108.2 ps, flat setup -23.2 ps; make handoff passed",5.9,0.0,4.9,0,0,6413,36831,release3.rst
+grid-trial1,rsu_top,"M6 pairs every 5.4 um over the slices (commit a2c73bc) on release3's tree-stage database, global route only: no overflow, wire length +1.0%; on its final database signoff --only ir 5.31% and 5.58%, make ir-hierarchy slice part 0.396% and 0.418%",,,,0,,,,release3.rst
+feed-trial1,rsu_top,"that grid and the slice abstract's supply pins cut to the rows (commit 22f54a2) on a top built from release3's final DEF: signoff --only ir PASS, 1.56% and 2.39% at staging macro 3; macros and grid checks pass; not routed",,,,,,,,release3.rst
