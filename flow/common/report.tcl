@@ -16,9 +16,13 @@ if {$stage eq "route"} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_report.spef
   }
 } else {
-  # the tree was built with clock wires on M5
+  # the clock wires as the tree was built: the block's CLOCK_WIRE_RC, or M5
   if {$stage eq "cts"} {
-    set_wire_rc -clock -layer M5
+    if {[info exists ::env(CLOCK_WIRE_RC)]} {
+      set_wire_rc -clock {*}$::env(CLOCK_WIRE_RC)
+    } else {
+      set_wire_rc -clock -layer M5
+    }
   }
   estimate_parasitics -placement
 }

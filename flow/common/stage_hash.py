@@ -30,6 +30,7 @@ OWN = {
     "ROUTE_PATCH_WC_LIBS": ["final"],
     "ROUTE_PATCH_BC_LIBS": ["final"],
     "ROUTE_PATCH_CLOCK_SLEW": ["final"],
+    "CLOCK_WIRE_RC": ["cts"],
     "SLICE_CLOCK_INSERTION_FILE": ["cts", "grt"],
 }
 

@@ -81,6 +81,14 @@ export POST_DETAIL_ROUTE_TCL = flow/rsu_top/drt_post.tcl
 # slice pins.
 export SLICE_CLOCK_INSERTION_FILE ?= build/rsu_slice/views/rsu_slice_insertion.txt
 export PRE_CTS_TCL = flow/rsu_top/cts_pre.tcl
+# Clock wire estimate for the tree (kohm and fF per um), fitted to sign-off's
+# extraction of run release3: on its final database, placement estimates with
+# these values put the top's registers at a mean of 495.5 ps and the slice
+# pins at 247.1 ps at SS, where the extraction reads 493.1 and 249.6 ps. M5's
+# values (0.0193 and 0.1716), which the tree used before, read 525.8 and
+# 255.6 ps, so the tree balanced the top's registers about 27 ps early
+# against the slices, and flat timing found them 37 ps early (skew 108.2 ps).
+export CLOCK_WIRE_RC = -resistance 0.031 -capacitance 0.10
 export POST_CTS_TCL = flow/rsu_top/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_SDC = constraints/rsu_top.func.sdc

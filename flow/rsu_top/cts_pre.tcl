@@ -1,6 +1,6 @@
-# Clock wires are estimated on M5, as in the slice, in place of the
-# platform's 51 ohm/um.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated with the resistance and capacitance per um that
+# the config gives (CLOCK_WIRE_RC), in place of the platform's.
+set_wire_rc -clock {*}$::env(CLOCK_WIRE_RC)
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
