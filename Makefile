@@ -9,7 +9,10 @@ NUM_CORES := 4
 # sign-off beside the checks that don't read its folder. The slice's sign-off
 # ends about 25 minutes into the top's route stage (release2 and release3),
 # whose global-route repair runs mostly on one thread; the detailed route
-# then runs alone, so the top's route stage takes every thread.
+# then runs alone, so the top's route stage takes every thread. The checks
+# after the top's sign-off run alone too: the top's target checks beside flat
+# timing, whose four mode and corner sessions run at once (release3: 18 min
+# one at a time; 8.5 min two at a time).
 NUM_CORES_rsu_slice := 14
 NUM_CORES_rsu_top := 13
 NUM_CORES_ROUTE_rsu_top := 15
@@ -99,7 +102,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 2 top signoff-slice || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-top checks-beside || status=1; \
-	$(MAKE) --no-print-directory -k checks-after || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 checks-after FLAT_JOBS=4 || status=1; \
 	exit $$status
 
 # Each level's run renews its main figures in runs/signoff.csv (--record),
