@@ -63,7 +63,7 @@ The picture is the routed top of run release3 (`scripts/layout_boxes.tcl` and `s
 - Flat timing and slice port budgets (release3, both levels on sign-off's extracted parasitics): hold +4.9 ps and insertion 561.2 ps are met; setup -23.2 ps (func, SS, the `mwb_data` and peer inputs, whose budget counts from the mean over both levels' registers, 526.7 ps, where the top's own sign-off counts from the top's registers and reads +5.9 ps), skew 108.2 ps at SS against 100 (release2 117.8 ps), and four budget parts are missed (Targets above). The chained trunk legs put the four slices' registers within 4.5 ps of each other; what is left is the top's registers, 499.0 ps on average against 534.6 to 539.1 ps for the slices. The tree stage balanced them the other way round on placement estimates (top registers 530.0 ps, slice pins 250.6 ps plus the slice's 289.4 ps); on sign-off's extraction the same final database reads 493.1 ps and 249.6 ps, so the estimates put the top's branches 33 ps late and the trunk 6 ps late (runs/release3.rst, Checks). Why the top's branches come out faster on extraction was not found: its clock nets read 0.162 fF/um and 47 ohm/um there, against the estimate's 0.172 fF/um and 19 ohm/um. Commit 2e17b8a estimates the top's clock wires at 0.031 kohm/um and 0.10 fF/um, fitted to this extraction (on release3's final database those estimates read 495.5 and 247.1 ps), so that the tree clocks the top's registers with the slices' on extracted parasitics. That should mend the skew and the flat setup, and costs the `sum_` outputs' outside hold part about as much, whose budget, like the scan ports', has still to be derived again from the top's real clocking and wire. No routed run has the change yet. doc/clock_arrival.rst is generated from release3 (`make flat-timing FLAT_DOC=doc/clock_arrival.rst FLAT_RUN_NAME=release3 FLAT_COMMIT=55fd606` in its clone).
 - The flow's port reference: each stage takes the register nearest the mean arrival on its own parasitics, and the registers taken at the tree stage and on global routes lie 18 ps after sign-off's on extracted parasitics, so the flow's repair saw the outputs 18 ps better than sign-off. Route5's ECO reads the SDC again on extracted parasitics before it repairs; the stages before it still count from their own registers.
 - Repair on the routed database: the detailed-route hook repairs hold, slew and capacitance on parasitics extracted in a child session and calls the router again in its own session. In route5 it repaired the routed hold (-12.6 ps at SS before, +20.4 ps after; FF -2.8 and +10.0 ps) with 53 hold buffers and one slew buffer, and the repair with the router's second pass took 48 min against 79 min for the first pass. In release2 it added 95 hold buffers (FF hold -1.0 to +9.2 ps), and the repair with the second pass took 39 min; its `repair_design` ran without estimated parasitics (EST-0027), counted two slew violations and changed nothing. In release3 it added 196 cells (FF hold -9.2 to +3.0 ps) in 45 min, and its one slew miss was a clock pin, which it leaves to the route patch stage. The router routes the changed nets incrementally there, but its passes still cost most of a full route, so the hook is the third attempt at routed repair rather than a cheap ECO stage. Setup repair in that session crashed the tool before (signal 11 in the router's pin access), and the resizer's own threshold swap crashes in incremental global routing on a routed database (signal 11 in `GlobalRouter::addDirtyNet`), so setup is repaired by the route patch stage's script.
-- `make signoff` pins the threads of each run (the slice's flow alone at 14, the top's flow at 13 beside the slice's sign-off at 2, the top's sign-off at 12 beside the checks that don't read its folder). In release2 it took 5 h 1 min from a clean checkout, over the 5 hours asked for: the slice's flow 54 min, the top's flow 3 h 9 min (global route 26 min, release1 48 min; detailed route with its hook 1 h 59 min), the top's sign-off 48 min and the checks after it 10 min (runs/release2.rst). Release3 ran beside a session's other work and was cut off, so it measures nothing (its top's sign-off took 60 min and the checks after it 19 min). From commit b4fed01 the top's route stage runs at 15 threads, since nothing else runs beside its detailed route. From commit FLATJOBS the checks after the top's sign-off run flat timing's four sessions at once beside the top's target checks: on release3's databases flat timing took 4 min 49 s so, with the same figures, against 18 min 38 s for both checks one session at a time. The detailed-route hook's second pass (39 to 45 min) is the next saving to look for.
+- `make signoff` pins the threads of each run (the slice's flow alone at 14, the top's flow at 13 beside the slice's sign-off at 2, the top's sign-off at 12 beside the checks that don't read its folder). In release2 it took 5 h 1 min from a clean checkout, over the 5 hours asked for: the slice's flow 54 min, the top's flow 3 h 9 min (global route 26 min, release1 48 min; detailed route with its hook 1 h 59 min), the top's sign-off 48 min and the checks after it 10 min (runs/release2.rst). Release3 ran beside a session's other work and was cut off, so it measures nothing (its top's sign-off took 60 min and the checks after it 19 min). From commit b4fed01 the top's route stage runs at 15 threads, since nothing else runs beside its detailed route. From commit c4eef8a the checks after the top's sign-off run flat timing's four sessions at once beside the top's target checks: on release3's databases flat timing took 4 min 49 s so, with the same figures, against 18 min 38 s for both checks one session at a time. The detailed-route hook's second pass (39 to 45 min) is the next saving to look for.
 - Release 1.0 was made from release2, with the top not signed off (its release bars: SIGNOFF FAIL, 26 passed; failed slack, electrical, ir). Release3 closed both of its misses, but its last stage ran on a later commit than the rest, so its databases and hand-off (runs/release3.rst) are no release at one commit. A release from one whole run with the new grid is the next step.
 - Weakness: a tree or route hook that destroys cells with odb calls after the resizer has walked the netlist can leave a stale pin behind (release1's tree-stage stop). The shift buffers now wait for the global-route stage; the branch balance (`clock_tree.tcl`, `delay_pin`) still destroys delay buffers inside the tree and global-route sessions, and has not failed so far.
 - Two mutant survivors at the top, both stuck-at-1 on `u_release_merge.filled_q`, can't be caught: the two slices of a pair always hold the same number of release beats, and the merge uses only the AND of their flags. The prover treats the slices as black boxes and so can't set them aside. At the slice, survivor 92 (`g_bank[1].u_write_queue.ram_write` stuck at 1) turns a bank-1 read into a write of a word that is read again only after its own write-back or a first step's plain write, so no output can show it.
