@@ -213,6 +213,41 @@ clock nets sign-off's extraction reads 0.162 fF/um and 47 ohm/um (56 on the
 leaf nets), where the tree's estimate takes M5's 0.172 fF/um and 19 ohm/um;
 why the branches still come out faster was not found.
 
+Fitted to this extraction, clock wires of 0.031 kohm/um and 0.10 fF/um put
+the same final database's registers at 495.5 ps and the slice pins at 247.1
+ps on placement estimates (commit 2e17b8a; 0.0193 and 0.10 read 458.4 and
+219.0 ps, 0.047 and 0.10 read 546.2 and 285.0 ps). Split by group, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - release merge registers (2,820)
+     - other top registers (6,363)
+     - slice pins
+   * - placement estimates, M5's values
+     - 515.1 ps
+     - 530.6 ps
+     - 255.6 ps
+   * - placement estimates, the fitted values
+     - 485.6 ps
+     - 499.9 ps
+     - 247.1 ps
+   * - sign-off's extraction
+     - 489.6 ps (451.0 to 519.1)
+     - 494.7 ps
+     - 249.6 ps
+
+On M5's values the tree put the release registers 29.9 ps before the slice
+pins plus the insertion (545.0 ps), as it is told to, and the other top
+registers 14.4 ps before it. The earliest register of the skew figure
+(453.0 ps) is a release register. With the fitted estimates the tree aims at
+the extracted times, so the release registers should come about 17 ps later
+than here and the others about 27 ps later: skew about 93 ps, and the
+``sum_`` outputs' outside hold part about 17 ps worse (about -30 ps). Keeping
+the release registers where they are would keep the skew at about 108 ps, so
+their 30 ps lead is left as it is.
+
 Budget misses of the slice ports (func unless named):
 
 .. list-table::
