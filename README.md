@@ -59,7 +59,7 @@ The picture is the routed top of run release3 (`scripts/layout_boxes.tcl` and `s
 ## Open
 
 - The top is not signed off: in release3 its sign-off leaves only `ir` open, on the `tool:` row of signoff/pending (9.35% on VDD and 8.00% on VSS against 2.5%, at the nodes where the solver draws the slices' currents; 9.36% and 8.01% on release1, runs/ir-release1.rst). Sign-off's model of a hardened block draws each slice's whole current at one node tied to the centre of each supply pin shape, and the whole-length M5 straps put that node between two of the top's via rows 10.8 um apart. Commits a2c73bc and 22f54a2 change the design at that connection: the slices get M6 rows of their own every 5.4 um, with one pair astride the middle of the pins, and the slice's abstract gives as supply pins only the pieces of its straps under those rows, where the top's vias land. On release3's databases with the grid rebuilt, global routing had no overflow, sign-off's `--only ir` passed at 1.56% and 2.39% (both at staging macro 3, 0.8 mV under the limit on VSS, as in every variant since release1), its `macros` and `grid` checks passed, and `make ir-hierarchy` read the slice's part at 0.396% and 0.418% against its 0.5% share, where the old rows left 0.800% and 0.773%. The denser rows alone, with whole-strap pins, read 5.31% and 5.58%. No routed run has the change yet; the row stays until one passes with it.
-- Run release4, `make signoff` from a clean clone of commit b4fed01 (the grid and abstract above, the route stage at 15 threads), was started at 20:10 in this session and carried on at 20:36 on commit 2e17b8a (the clock wire estimate below) from the slice's route stage, the stages before it being unchanged; the session ends before it can finish, and its folder is kept outside the repository. The next session can carry it on (`make signoff` resumes from the stages whose hash is unchanged) or run a whole `make signoff` again to measure the 5-hour aim.
+- Run release4, `make signoff` from a clean clone of commit b4fed01 (the grid and abstract above, the route stage at 15 threads), was started at 20:10 in this session and carried on at 20:36 on commit 2e17b8a (the clock wire estimate below) from the slice's route stage, the stages before it being unchanged; the session ends before it can finish, and its folder is kept outside the repository. By the end of this session it had: the slice again bit for bit release3's (routed database compared equal); the top's grid built without a warning from pdngen, with 1,767 supply pin pieces in the slice's abstract; at the tree stage, on the fitted estimates, the slice pins at 244.5, 248.9, 243.7 and 248.9 ps and the top's registers 5.5 ps before the slices' (526.0 against 531.5 ps; setup -47.5 ps at SS, release3 -45.9 ps); global route without overflow (706,885 um). But on the flow's last global route the west slices' pins read 328.1 and 328.4 ps against 267.7 and 265.3 ps for the east ones (release3: 270.4 to 272.9 ps), and the hook put three delay buffers on each east leg (pins 0.3 ps apart, 31.0 ps later on average, the top's registers 5.9 ps later). Why the shared west leg reads 60 ps later on global routes than in release3 was not looked into; at about 60 ps more insertion the routed top may come near the 600 ps limit, so the west leg's global route is the first thing to read before the run goes on. The next session can carry it on (`make signoff` resumes from the stages whose hash is unchanged) or run a whole `make signoff` again to measure the 5-hour aim.
 - Flat timing and slice port budgets (release3, both levels on sign-off's extracted parasitics): hold +4.9 ps and insertion 561.2 ps are met; setup -23.2 ps (func, SS, the `mwb_data` and peer inputs, whose budget counts from the mean over both levels' registers, 526.7 ps, where the top's own sign-off counts from the top's registers and reads +5.9 ps), skew 108.2 ps at SS against 100 (release2 117.8 ps), and four budget parts are missed (Targets above). The chained trunk legs put the four slices' registers within 4.5 ps of each other; what is left is the top's registers, 499.0 ps on average against 534.6 to 539.1 ps for the slices. The tree stage balanced them the other way round on placement estimates (top registers 530.0 ps, slice pins 250.6 ps plus the slice's 289.4 ps); on sign-off's extraction the same final database reads 493.1 ps and 249.6 ps, so the estimates put the top's branches 33 ps late and the trunk 6 ps late (runs/release3.rst, Checks). Why the top's branches come out faster on extraction was not found: its clock nets read 0.162 fF/um and 47 ohm/um there, against the estimate's 0.172 fF/um and 19 ohm/um. Commit 2e17b8a estimates the top's clock wires at 0.031 kohm/um and 0.10 fF/um, fitted to this extraction (on release3's final database those estimates read 495.5 and 247.1 ps), so that the tree clocks the top's registers with the slices' on extracted parasitics. By the same estimates the skew should come to about 93 ps, and the `sum_` outputs' outside hold part about 17 ps worse, since the release registers, among them the skew's earliest, keep their 30 ps lead (runs/release3.rst, Checks); that budget, like the scan ports', has still to be derived again from the top's real clocking and wire. No routed run has the change yet. doc/clock_arrival.rst is generated from release3 (`make flat-timing FLAT_DOC=doc/clock_arrival.rst FLAT_RUN_NAME=release3 FLAT_COMMIT=55fd606` in its clone).
 - The flow's port reference: each stage takes the register nearest the mean arrival on its own parasitics, and the registers taken at the tree stage and on global routes lie 18 ps after sign-off's on extracted parasitics, so the flow's repair saw the outputs 18 ps better than sign-off. Route5's ECO reads the SDC again on extracted parasitics before it repairs; the stages before it still count from their own registers.
 - Repair on the routed database: the detailed-route hook repairs hold, slew and capacitance on parasitics extracted in a child session and calls the router again in its own session. In route5 it repaired the routed hold (-12.6 ps at SS before, +20.4 ps after; FF -2.8 and +10.0 ps) with 53 hold buffers and one slew buffer, and the repair with the router's second pass took 48 min against 79 min for the first pass. In release2 it added 95 hold buffers (FF hold -1.0 to +9.2 ps), and the repair with the second pass took 39 min; its `repair_design` ran without estimated parasitics (EST-0027), counted two slew violations and changed nothing. In release3 it added 196 cells (FF hold -9.2 to +3.0 ps) in 45 min, and its one slew miss was a clock pin, which it leaves to the route patch stage. The router routes the changed nets incrementally there, but its passes still cost most of a full route, so the hook is the third attempt at routed repair rather than a cheap ECO stage. Setup repair in that session crashed the tool before (signal 11 in the router's pin access), and the resizer's own threshold swap crashes in incremental global routing on a routed database (signal 11 in `GlobalRouter::addDirtyNet`), so setup is repaired by the route patch stage's script.
