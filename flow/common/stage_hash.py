@@ -26,12 +26,15 @@ OWN = {
     "TC_LIB_FILES": ["views"],
     "ROUTE_PATCH_TCL": ["final"],
     "ROUTE_PATCH_VT": ["final"],
-    "ROUTE_PATCH_LEF": ["final"],
-    "ROUTE_PATCH_WC_LIBS": ["final"],
-    "ROUTE_PATCH_BC_LIBS": ["final"],
+    "ROUTE_PATCH_LEF": ["route", "final"],
+    "ROUTE_PATCH_WC_LIBS": ["route", "final"],
+    "ROUTE_PATCH_BC_LIBS": ["route", "final"],
     "ROUTE_PATCH_CLOCK_SLEW": ["final"],
+    "ROUTE_PATCH_TRUNK_TOLERANCE": ["route", "final"],
+    "ROUTE_PATCH_CLOCK_LATEST": ["route", "final"],
+    "ROUTE_PATCH_CLOCK_SPREAD": ["route", "final"],
     "CLOCK_WIRE_RC": ["cts"],
-    "SLICE_CLOCK_INSERTION_FILE": ["cts", "grt"],
+    "SLICE_CLOCK_INSERTION_FILE": ["cts", "grt", "final"],
 }
 
 

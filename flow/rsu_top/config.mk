@@ -113,6 +113,12 @@ export ROUTE_PATCH_BC_LIBS = $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T))
 # get their driver one threshold down: sign-off's limit is 320 ps there, and
 # the flow's extraction read release3's worst clock pin 0.2 ps under sign-off's
 export ROUTE_PATCH_CLOCK_SLEW = 310
+# the routed tree's balance (route_clock.tcl): the slices' registers within
+# 3 ps of the top's on average; the top's registers no later than 590 ps, 10
+# under the insertion limit, and within 90 ps of that, 10 under the skew limit
+export ROUTE_PATCH_TRUNK_TOLERANCE = 3
+export ROUTE_PATCH_CLOCK_LATEST = 590
+export ROUTE_PATCH_CLOCK_SPREAD = 90
 # The GDS merge streams the final DEF with the abstracts that it is given, and
 # streamed the SLVT cells of the route patch as empty stand-ins away from
 # their places (sign-off's LVS found 48 cells out of place on release2's

@@ -5,16 +5,27 @@
 # the repair leaves in place and routes the rest. A router started anew on a
 # routed database stops with DRT-0206, so this cannot be a stage of its own.
 # The second route costs a third of the first or more, so it runs only on a
-# miss.
+# miss or when the clock balance below has stepped a buffer.
 
 # Parasitics come from a copy extracted in a session of its own, since an
 # extraction here drops the router's patches from the database that the flow
 # writes after this hook (release1: 37,118 deck markers, M2 shapes missing
 # from the GDS).
 source flow/common/routed_spef.tcl
+source flow/rsu_top/route_clock.tcl
+source flow/rsu_top/route_hold.tcl
+read_slvt
 
 routed_spef 5_2_route_first
 utl::info FLW 170 "routed repair: before, [slack_figures]"
+
+# The clock's branches on the routed wires, by threshold steps, before the
+# repair sees their arrivals (route_clock.tcl). In run release4 the slices'
+# registers came 25 to 33 ps after the top's on extraction, and the route
+# patch stage's hold repair, which follows such a balance, needed a detailed
+# route of its own (an hour at 8 threads on release4's top).
+set clock_steps [route_clock_balance]
+utl::info FLW 169 "routed repair: $clock_steps clock buffers stepped, [slack_figures]"
 
 # Data pins over the slew limit on the extracted parasitics, as
 # report_check_types lists them. Each listed line must parse, and their count
@@ -98,7 +109,7 @@ proc wire_slew_buffers {} {
 }
 
 set block [ord::get_db_block]
-set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $clock_steps}]
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
   if {[sta::worst_slack_scene $scene min] < 0} {
@@ -118,14 +129,17 @@ if {$misses} {
   repair_design -slew_margin 10 -cap_margin 10
   global_route -end_incremental
 
-  # Then hold, on the extracted parasitics, with the flow's margin, which the
-  # route stage does not see as HOLD_SLACK_MARGIN. Setup repair here stopped
-  # with a crash in the router's pin access (signal 11 in
-  # FlexPA::updateDirtyInsts), so setup is left to the margin on global
-  # routes.
+  # Then hold, on the extracted parasitics, with the flow's margins (10 ps of
+  # hold, 5 ps of setup), which the route stage erases from its settings.
+  # Setup repair here stopped with a crash in the router's pin access
+  # (signal 11 in FlexPA::updateDirtyInsts), so setup is left to the margin
+  # on global routes and to the route patch stage.
   est::set_parasitics_src detailed_routing
   global_route -start_incremental
   repair_timing -hold -hold_margin 10
+  # what the resizer leaves, such as the nets of the port buffers, which
+  # the global placement stage marks dont_touch (route_hold.tcl)
+  hold_cells 10 5 hold_route
 
   # New and resized cells are legalised with the rest held in place, so that
   # few routed nets lose their wires. If they don't fit, every cell may move.

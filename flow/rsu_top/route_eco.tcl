@@ -1,4 +1,6 @@
-# Setup and clock slew ECO on the routed top
+# Clock and setup ECO on the routed top
+# First the clock: its buffers step one threshold to balance the tree on the
+# extracted wires (route_clock.tcl). Then setup and clock slew:
 # Cells on failing setup paths go one threshold down, RVT to LVT and LVT to
 # SLVT. The flavours share every shape but the threshold layer, so no wire
 # moves and the routing stays as the router left it. The top is built from
@@ -10,22 +12,8 @@
 source flow/common/routed_spef.tcl
 
 # SLVT masters and their timing, for both corners of the session
-foreach name {ROUTE_PATCH_LEF ROUTE_PATCH_WC_LIBS ROUTE_PATCH_BC_LIBS} {
-  if {![info exists ::env($name)] || [llength $::env($name)] == 0} {
-    utl::error FLW 188 "route ECO: $name is not set"
-  }
-  foreach file $::env($name) {
-    if {![file exists $file]} {
-      utl::error FLW 188 "route ECO: $name names $file, which does not exist"
-    }
-  }
-}
-read_lef -library $::env(ROUTE_PATCH_LEF)
-foreach corner {WC BC} {
-  foreach file $::env(ROUTE_PATCH_${corner}_LIBS) {
-    read_liberty -corner $corner $file
-  }
-}
+source flow/rsu_top/route_clock.tcl
+read_slvt
 set_propagated_clock [all_clocks]
 routed_spef 5_4_route_eco
 
@@ -35,6 +23,31 @@ set ::clock_tree_built 1
 source constraints/rsu_top.func.sdc
 
 utl::info FLW 180 "route ECO: before, [slack_figures]"
+
+# The clock's branches on the routed wires, by threshold steps; the
+# detailed-route hook balanced them before its hold repair, and this corrects
+# what its second route moved. No cell is added here, so if a corner's worst
+# hold falls under the margin and below its value before, the steps go back.
+set hold_before {}
+foreach corner $::env(CORNERS) {
+  lappend hold_before [sta::worst_slack_scene [sta::find_scene $corner] min]
+}
+set clock_steps [route_clock_balance]
+set worse 0
+foreach corner $::env(CORNERS) before $hold_before {
+  set after [sta::worst_slack_scene [sta::find_scene $corner] min]
+  if {$after < $before && $after * 1e12 < $::env(HOLD_SLACK_MARGIN)} {
+    set worse 1
+  }
+}
+if {$worse} {
+  foreach step [lreverse $::route_clock_steps] {
+    replace_cell [get_cells [lindex $step 0]] [lindex $step 1]
+  }
+  utl::warn FLW 208 "route ECO: $clock_steps clock buffer steps went back for hold"
+  set clock_steps 0
+}
+utl::info FLW 207 "route ECO: $clock_steps clock buffers stepped, [slack_figures]"
 
 set block [ord::get_db_block]
 set masters [dict create]
@@ -206,3 +219,10 @@ utl::info FLW 184 "route ECO: [llength $swapped] cells swapped to a lower thresh
 utl::info FLW 185 "route ECO: after, [slack_figures]"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay max -to [all_outputs] -group_path_count 5 -endpoint_path_count 1 -format end
+
+# Hold is repaired by the detailed-route hook, which routes its cells in its
+# own session. A router started in this session on the routed top stopped
+# after 75 minutes with DRT-1231 on a pin of an untouched net (a trial on run
+# release4's routed database with five hold cells), so hold misses left here
+# are reported for sign-off and not repaired.
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
