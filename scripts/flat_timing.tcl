@@ -933,7 +933,8 @@ foreach mode $modes {
 
 # slice boundary paths against the budgets
 # A setup part must be at most its budget, a hold part at least its minimum,
-# and a slice meets hold inside on its own (minimum 0).
+# and a slice meets hold inside on its own: at least 0, or, where the
+# outside minimum is negative, at least as much as the top may take.
 set parts {outside_setup inside_setup outside_hold inside_hold}
 set worst_parts {}
 set overs {}
@@ -985,7 +986,8 @@ foreach {corner role} $corners {
       } else {
         set values [list $setup_capture $setup_launch $hold_capture $hold_launch]
       }
-      foreach part $parts value $values limit [list $outside_max $inside_max $outside_min 0.0] {
+      set inside_min [expr {max(0.0, -$outside_min)}]
+      foreach part $parts value $values limit [list $outside_max $inside_max $outside_min $inside_min] {
         if {$value eq ""} {
           continue
         }
