@@ -34,7 +34,7 @@ set outside [at_mean_arrival clk_core]
 set boundary_inputs [get_ports {grp_valid grp_data[*] grp_slot[*] grp_row[*] grp_op[*] sum_credit}]
 set_input_delay {*}$outside -max 650 $boundary_inputs
 set_input_delay {*}$outside -min 0 $boundary_inputs
-set_input_delay {*}$outside -max 500 [get_ports rst_sync_n]
+set_input_delay {*}$outside -max 650 [get_ports rst_sync_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_sync_n]
 
 # rounded groups to the release merge and input credits
@@ -44,13 +44,12 @@ set_output_delay {*}$outside -min 0 $boundary_outputs
 
 # scan
 # The top's own scan ports take 30% of the period, and its buffers and wire
-# to the slice pins about 300 ps more, so the slice's chain ports get 650 ps
-# outside, as the other boundary ports do. scan_en keeps 30%: the flow times
-# it in this mode to every SE pin, and it changes only between shift and
-# capture.
+# to the slice pins about 400 ps more, so the slice's chain ports get 750 ps
+# outside (Specification, Budgets). scan_en keeps 30%: the flow times it in
+# this mode to every SE pin, and it changes only between shift and capture.
 set_input_delay {*}$outside -max 300 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 650 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 750 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 650 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 750 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -25,8 +25,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 
-# Every port gets 30% of the shift period outside, and the scan ports 400 ps
-# more for the top's buffers and wire between its scan ports and the slice.
+# Every port gets 30% of the shift period outside, and the scan ports 500 ps
+# more for the top's buffers and wire between its scan ports and the slice
+# (Specification, Budgets).
 set outside [at_mean_arrival clk_core]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
@@ -36,7 +37,7 @@ set_input_delay {*}$outside -max 3000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 3000 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
-set_input_delay {*}$outside -max 3400 $scan_inputs
+set_input_delay {*}$outside -max 3500 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 3400 $scan_outputs
+set_output_delay {*}$outside -max 3500 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

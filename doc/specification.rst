@@ -660,26 +660,26 @@ The slice port budgets count from the mean clock arrival at the slice's register
      - 320 ps from the launching register
    * - ``rst_sync_n``
      - functional
-     - 500 ps, minimum 0
-     - 470 ps to the registers that it resets
+     - 650 ps, minimum 0
+     - 320 ps to the registers that it resets
    * - ``scan_en``
      - functional
      - 30% of the period, minimum 0
      - the rest of the period
    * - ``scan_`` ports
      - functional
-     - 650 ps, minimum 0
+     - 750 ps, minimum 0
      - the rest of the period
    * - ``scan_`` ports
      - scan shift
-     - 3400 ps, minimum 0
+     - 3500 ps, minimum 0
      - the rest of the period
    * - all ports
      - scan shift
      - 30% of the period, minimum 0
      - the rest of the period
 
-The top's share covers the register's clock-to-output and about 145 um of wire from the crossbar register, or to the release FIFOs. The slice's share covers the short path between the pin and its register at the port edge. ``rst_sync_n`` fans out to the slice's control registers, so it gets more of the cycle inside. In scan shift only the chains matter, and every port gets 30% of the 10 ns period outside. The top's own scan ports take that share ahead of its buffers and wire to the slice pins, about 300 ps (run route2), so the slice's scan ports get 3,400 ps outside in scan shift and its chain ports 650 ps in the functional mode. ``scan_en`` keeps 30% in the functional mode, because the flow times it there to every SE pin and it changes only between shift and capture. The rest of the period is the period less the outside budget and the 30 ps setup uncertainty. The slice's constraints give the outside figures as its input and output delays, counted from its register nearest the mean arrival. The port budgets of the unit are given in Integration notes, Port timing.
+The top's share covers the register's clock-to-output and about 145 um of wire from the crossbar register, or to the release FIFOs. The slice's share covers the short path between the pin and its register at the port edge. ``rst_sync_n`` fans out to the slice's control registers, inside in 291 to 303 ps, and its top part, from the register in the stem up the stem and along the band to the west slices, measured 602.7 ps in run release4 and 631.6 ps with the slices clocked 27 ps earlier, so it gets 650 ps outside and 320 ps inside (it had 500 and 470). In scan shift only the chains matter, and every port gets 30% of the 10 ns period outside. The top's own scan ports take that share ahead of its buffers and wire to the slice pins, about 400 ps, so the slice's scan ports get 3,500 ps outside in scan shift (3,415.5 ps measured in release4, 3,437.2 ps with the earlier slices) and its chain ports 750 ps in the functional mode (726.7 and 732.0 ps measured), leaving 220 ps inside, where the slice's chain ends take 215 to 218 ps; the slice's flow holds that part, and the top's has the margin, since it varies more from run to run. ``scan_en`` keeps 30% in the functional mode, because the flow times it there to every SE pin and it changes only between shift and capture. The rest of the period is the period less the outside budget and the 30 ps setup uncertainty. The slice's constraints give the outside figures as its input and output delays, counted from its register nearest the mean arrival. The port budgets of the unit are given in Integration notes, Port timing.
 
 A boundary path is split at the slice pin. On the launching side, the part runs from the mean arrival at the slice's registers to the data's latest arrival at the pin. The capturing side takes what the period, less the setup uncertainty and the path's slack, leaves after that. It holds the path from the pin to the register, the register's setup time and the amount by which the register is clocked before the mean. The top is the launching side of a slice input and the capturing side of an output. For hold, the launching part is the data's earliest arrival at the pin less the mean arrival, and the capturing part is the hold slack less the launching part. Both must be at least 0. An input therefore must not change at the slice pin before the mean arrival, and an output may change there from the mean arrival on, so that each side meets hold on its own.
 

@@ -33,19 +33,32 @@ output_ns = [0.0, 0.65]
 [[timing.port]]
 name = ["rst_sync_n"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.65]
 
+# scan_en keeps 30% of the period; the chain ports 750 ps in the functional
+# mode and 3,500 ps in shift (Specification, Budgets)
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_en"]
 modes = ["func"]
 input_pct = [0, 30]
-output_pct = [0, 30]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_pct = [0, 30]
 output_pct = [0, 30]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
 
 # drivers and loads, clocks included
 [[timing.port]]
