@@ -553,7 +553,7 @@ Clock distribution
 
 A slice has its own clock tree from its ``clk_core`` pin. The SRAM clock pins are driven from a branch that arrives about 60 ps before the flip-flops. Data launched at the flip-flops' edge then reaches a macro at least 60 ps after the macro's own edge, which covers its derated hold of 55 ps without padding. The early read also gives part of the read path back to the E3 to E4 stage. The cost is taken in the setup budget of the stages that end at an SRAM input (see Budgets). The staging and table macros in the top get the same early branch.
 
-At the top, a trunk built by script runs from the ``clk_core`` port at the foot of the stem up to the band and drives the four slice clock pins with equal arrival. The pins are between 219 um (slice 3) and 345 um (slice 2) from the port along the routes, and the trunk balances that difference. The top's flip-flops are clocked with the slice's insertion delay added, so that all core-domain flip-flops agree in flat timing. The plan is 250 ps to the slice pins and 250 ps inside a slice, 500 ps against the limit of 600 ps. Skew across the core domain, flat, is at most 100 ps.
+At the top, a trunk built by script runs from the ``clk_core`` port at the foot of the stem up to the band and drives the four slice clock pins with equal arrival. The pins are between 219 um (slice 3) and 345 um (slice 2) from the port along the routes, and the trunk balances that difference. The top's flip-flops are clocked with the slice's insertion delay added, so that all core-domain flip-flops agree in flat timing. The plan is 250 ps to the slice pins and 250 ps inside a slice, 500 ps against the limit of 600 ps. Skew across the core domain, flat, is at most 100 ps. Once the top is routed and extracted, its clock buffers may step one threshold (RVT, LVT or SLVT, the same cell in the same place) to hold that balance against the routed wires: the trunk's own buffers until the slices' registers meet the top's on average, and buffers above the top's earliest and latest registers until those lie within 90 ps of each other and no later than 590 ps.
 
 The boundary paths (E1 register to slice input register, and ``sum_`` register to release FIFO) run from flip-flop to flip-flop with most of a cycle for the wire, and their hold is met flat at SS and FF. Slice timing views are written from the routed slice, from an SDC without ``set_driving_cell``, one corner to a session, because views written otherwise read hold about 25 ps better than flat timing. The top trunk is balanced to those views and keeps 10 ps of hold margin for the remaining difference. Flat timing is the judge.
 

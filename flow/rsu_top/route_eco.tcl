@@ -28,19 +28,20 @@ utl::info FLW 180 "route ECO: before, [slack_figures]"
 # detailed-route hook balanced them before its hold repair, and this corrects
 # what its second route moved. No cell is added here, so if a corner's worst
 # hold falls under the margin and below its value before, the steps go back.
-set hold_before {}
-foreach corner $::env(CORNERS) {
-  lappend hold_before [sta::worst_slack_scene [sta::find_scene $corner] min]
+proc worst_holds {} {
+  lmap corner $::env(CORNERS) { sta::worst_slack_scene [sta::find_scene $corner] min }
 }
-set clock_steps [route_clock_balance]
-set worse 0
-foreach corner $::env(CORNERS) before $hold_before {
-  set after [sta::worst_slack_scene [sta::find_scene $corner] min]
-  if {$after < $before && $after * 1e12 < $::env(HOLD_SLACK_MARGIN)} {
-    set worse 1
+proc hold_worse {before_list} {
+  foreach before $before_list after [worst_holds] {
+    if {$after < $before && $after * 1e12 < $::env(HOLD_SLACK_MARGIN)} {
+      return 1
+    }
   }
+  return 0
 }
-if {$worse} {
+set hold_before [worst_holds]
+set clock_steps [route_clock_balance]
+if {[hold_worse $hold_before]} {
   foreach step [lreverse $::route_clock_steps] {
     replace_cell [get_cells [lindex $step 0]] [lindex $step 1]
   }
@@ -96,10 +97,7 @@ proc clock_slew_drivers {target} {
 if {![info exists ::env(ROUTE_PATCH_CLOCK_SLEW)] || ![string is double -strict $::env(ROUTE_PATCH_CLOCK_SLEW)]} {
   utl::error FLW 197 "route ECO: ROUTE_PATCH_CLOCK_SLEW is not a number"
 }
-set hold_before {}
-foreach corner $::env(CORNERS) {
-  lappend hold_before [sta::worst_slack_scene [sta::find_scene $corner] min]
-}
+set hold_before [worst_holds]
 set clock_swaps {}
 dict for {name net} [clock_slew_drivers $::env(ROUTE_PATCH_CLOCK_SLEW)] {
   set inst [$block findInst $name]
@@ -117,14 +115,7 @@ dict for {name net} [clock_slew_drivers $::env(ROUTE_PATCH_CLOCK_SLEW)] {
   lappend clock_swaps [list $name $master]
   utl::info FLW 199 "route ECO: clock driver $name of $net from $master to $twin"
 }
-set worse 0
-foreach corner $::env(CORNERS) before $hold_before {
-  set after [sta::worst_slack_scene [sta::find_scene $corner] min]
-  if {$after < $before && $after * 1e12 < $::env(HOLD_SLACK_MARGIN)} {
-    set worse 1
-  }
-}
-if {$worse} {
+if {[hold_worse $hold_before]} {
   foreach swap $clock_swaps {
     replace_cell [get_cells [lindex $swap 0]] [lindex $swap 1]
   }
