@@ -72,6 +72,7 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/rsu_top/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/rsu_top/grt_post.tcl
 export GRT_SDC = constraints/rsu_top.func.sdc
+export PRE_DETAIL_ROUTE_TCL = flow/rsu_top/drt_pre.tcl
 export POST_DETAIL_ROUTE_TCL = flow/rsu_top/drt_post.tcl
 
 # clock tree

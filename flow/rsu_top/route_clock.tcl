@@ -23,8 +23,12 @@
 source flow/rsu_top/clock_tree.tcl
 
 # SLVT masters and their timing, for both corners of a session; the flow's
-# own libraries are LVT and RVT
+# own libraries are LVT and RVT. Read once in a session, since the detailed
+# route stage reads them ahead of the router and again in its hook.
 proc read_slvt {} {
+  if {[info exists ::slvt_read]} {
+    return
+  }
   foreach name {ROUTE_PATCH_LEF ROUTE_PATCH_WC_LIBS ROUTE_PATCH_BC_LIBS} {
     if {![info exists ::env($name)] || [llength $::env($name)] == 0} {
       utl::error FLW 188 "route clock: $name is not set"
@@ -43,6 +47,7 @@ proc read_slvt {} {
       read_liberty -corner $corner $file
     }
   }
+  set ::slvt_read 1
 }
 
 # the next threshold of a master, faster (down) or slower (up), or ""
