@@ -45,3 +45,7 @@ feed-trial1,rsu_top,"that grid and the slice abstract's supply pins cut to the r
 release4,rsu_slice,"make signoff in a fresh clone on commit b4fed01, carried on at 2e17b8a from the slice's route stage; databases bit for bit those of release2; --record: SIGNOFF PASS (27 checks)",20.0,0.0,4.6,0,0,4837,,release4.rst
 release4,rsu_top,"the same run, the top's route stage onward on commit 3a158f1 (the hook's root buffers one at a time) to GDS; --record: SIGNOFF FAIL (27 passed; slack failed on hold at SS, -30.3 ps at two mwb_slot endpoints); ir passed on the routed top (1.68% and 2.39%); flat insertion 608.0 ps, skew 118.7 ps, setup -13.0 ps",6.4,0.0,-30.3,0,0,6440,37193,release4.rst
 trunk-slvt-trial,rsu_top,"release4's final database with the trunk's heads, legs, tails and their delay buffers stepped to SLVT (22 cells, no wire changed), flat timing only: insertion 594.6 ps, skew 104.9 ps, setup +10.7 ps, hold -35.4 ps; not committed",,,,,,,,release4.rst
+route-patch-routing-trial,rsu_top,"release4's routed database through a first version of the route patch stage of commit 773f649: 23 clock buffers stepped, 71 cells swapped for setup, 5 hold cells inserted and routed in the stage's own session; detailed_route stopped with DRT-1231 on an untouched net after 80 min, so the stage adds no cells",5.6,,-31.1,,,,,release4-hook.rst
+hook-trial,rsu_top,"the detailed-route hook of commit 773f649 on release4's first routed database in a session without a router, its second route left out: 23 clock steps (slices +29.0 to +2.6 ps from the top's registers on average, the top's registers 505.1 to 589.2 ps), 2 slew buffers, 176 cells from repair_timing -hold and 2 hold cells on the 3 endpoints that it left",,,,,,,,release4-hook.rst
+release4-hook,rsu_top,"release4's top from its global-route database on commit 773f649: first pass 5,899 s as release4's, then map::at at the hook's first threshold step (SLVT unknown to the router); started again on commit 7b5b478, not finished when recorded",,,,,,,,release4-hook.rst
+route-patch-vt,rsu_top,"the route patch stage of commit 7b5b478 on release4's routed database (clock balance 23 steps, 71 setup swaps, no cell added); signoff --only slack: setup +5.8 ps, hold -30.6 ps at the two mwb_slot endpoints only; flat: insertion 589.1 ps, skew 84.1 ps, setup +6.1 ps, hold -32.7 ps at SS on mwb_slot; rst_sync_n and scan budgets met, grp_ and sum_ outside hold parts missed",5.8,0.0,-30.6,,,,,release4-hook.rst

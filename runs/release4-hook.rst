@@ -1,0 +1,131 @@
+Run release4-hook: release4's top routed again with the routed clock balance and hold cells
+===========================================================================================
+
+Run release4-hook takes run release4's top from its global-route database
+(``5_1_grt.odb``, bit for bit release4's) and runs the detailed-route stage,
+the route patch stage and the final stage again on commit 773f649, whose
+detailed-route hook balances the routed clock tree by threshold steps and
+puts delay cells in front of the hold endpoints that ``repair_timing -hold``
+leaves (``flow/rsu_top/route_clock.tcl``, ``flow/rsu_top/route_hold.tcl``).
+The slices are release4's (release2's databases). It ran in a clone outside
+the project's working folder (``/var/cache/rsu-r11``) with the same thread
+counts as ``make signoff`` (15 for the detailed route, 13 after it), beside
+this session's other work, so its times measure no clean run. Two trials on
+release4's databases came first; they are recorded below.
+
+Trials on release4's databases
+------------------------------
+
+**Hold repair in a session of its own.** On release4's routed database
+(``routed.odb``, after the hook's own repair) the worst hold was -31.3 ps at
+SS (WC) and +0.3 ps at FF (BC), on the flow's extraction. With the
+``dont_touch`` marks of the port buffers and their nets lifted,
+``repair_timing -hold -hold_margin 10`` found 7 endpoints, inserted 2 buffers
+elsewhere and left ``u_wb_ingress.g_entry[0].slot_q[0]`` at -31.3 ps
+(``RSZ-0064``). Its incremental global route then stopped with ``GRT-0116``
+(congestion), since a new session has neither the platform's routing layers
+nor the top's layer adjustments until ``FASTROUTE_TCL`` and
+``grt_layers.tcl`` are read.
+
+**Clock balance, setup swaps and hold cells in the route patch stage, routed
+in that session.** The same routed database through the route patch stage of
+a first version of commit 773f649 (8 threads):
+
+- Clock balance (``route_clock.tcl``): 17 trunk buffers stepped from LVT to
+  SLVT one at a time, the slices' registers from +28.9, +25.1, +29.3 and
+  +32.6 ps after the top's (mean +29.0 ps) to +4.9, +3.9, -1.4 and +2.6 ps
+  (mean +2.5 ps), with the top's registers at a mean of 554.3 ps; then six
+  buffers stepped in two passes to bring the top's 33 registers outside 500
+  to 590 ps inside it: the top's registers from 489.3 to 594.2 ps before, from
+  505.0 to 589.1 ps after (latest rising arrivals at SS, no derates, on the
+  flow's extraction). Setup -25.6 ps before and -25.5 ps after, hold -31.3
+  and -31.1 ps at SS.
+- The setup passes: 71 cells one threshold down, setup +5.6 ps at SS.
+- Hold cells (``route_hold.tcl``): 6 endpoints under 10 ps, 5 delay cells
+  (``HB1xp67`` to ``HB4xp67``); the one on ``mwb_slot[0]``'s net read -3.6 ps
+  with ``HB4xp67`` before routing, since the changed net counts no wire then.
+- Routing in that session: with the layer settings read, the incremental
+  global route passed. ``detailed_route`` then went over the whole top: its
+  0th iteration took 43 min and left 469 violations where the database had
+  none, the 1st 31 min (457 left), and 3 min into the 2nd it stopped with
+  ``DRT-1231`` (no access point on ``u_crossbar.g_slice[1].data_q[216]/SE``, a
+  pin of no changed net), 80 min in all.
+
+So cells are no longer added in the route patch stage. The clock balance and
+the hold cells moved into the detailed-route hook, ahead of its own repair
+and the second route that it already runs in the router's session.
+
+**The hook on release4's first routed database.** ``drt_post.tcl`` of commit
+773f649 on ``5_2_route_first.odb`` (4 threads, its second route left out):
+before, setup -21.3 ps and hold -36.2 ps at SS, hold -14.0 ps at FF, two slew
+misses; the clock balance took the same 23 steps (slices from +29.0 to +2.6
+ps after the top's on average, the top's registers from 505.1 to 589.2 ps);
+two slew buffers; ``repair_timing -hold`` found 320 endpoints, inserted 176
+cells and left some (``RSZ-0064``); the hold cells took the 3 endpoints left,
+with an ``HB4xp67`` on ``mwb_slot[0]``'s two loads and one on ``net15943``;
+215 cells added in all.
+
+The route patch stage alone on release4's routed database
+---------------------------------------------------------
+
+The route patch stage of commit 7b5b478 (the clock balance with its hold
+guard, the clock slew step, the setup passes; no cell added) on release4's
+routed database (``routed.odb``, after release4's own hook), in a scratch
+folder at 4 threads, beside the detailed route below and CI:
+
+- before: setup -25.6 ps and hold -31.3 ps at SS, hold +0.3 ps at FF (the
+  flow's extraction);
+- the clock balance: 23 buffers stepped as in the trial above (17 of the
+  trunk to SLVT; the slices from +29.0 to +2.5 ps after the top's registers
+  on average; the top's registers from 505.0 to 589.1 ps); hold -31.1 ps at
+  SS and +0.4 ps at FF after it, so the guard kept the steps;
+- the setup passes: 71 cells one threshold down, setup +5.6 ps, 36 SLVT cells.
+
+On that database, with release4's slices:
+
+- sign-off's ``slack`` check alone (``signoff run signoff/rsu_top.toml --only
+  slack``, on its own extraction): setup +5.8 ps at SS; hold -30.6 ps at SS
+  and -8.5 ps at TT, at the same two ``mwb_slot`` endpoints as release4
+  (``mwb_slot[0]`` into ``u_wb_ingress.g_entry[0].slot_q[0]``) and nowhere
+  else, so the clock steps brought no new hold miss at the top;
+- flat timing (``scripts/flat_timing.tcl`` of commit 7b5b478, the top on the
+  flow's extraction, the slices on sign-off's): insertion 589.1 ps (release4
+  608.0), skew 84.1 ps at SS and 83.3 ps at FF (118.7 and 97.3), setup +6.1 ps
+  (-13.0), hold -32.7 ps (func) and -28.5 ps (shift) at SS on the
+  ``mwb_slot`` inputs and +5.2 ps at FF; the top's flip-flops at a mean of
+  516.0 ps against 510.5 to 516.3 ps for the slices' (mean of the early and
+  late arrivals);
+- the slice port budgets of the table derived again in commit 659fe6e:
+  ``rst_sync_n`` 631.7 ps outside (650) and 291.4 ps inside (320), the scan
+  ports 736.8 ps outside (750) and 216.2 ps inside (220) in the functional
+  mode and 3,439.9 ps outside (3,500) in shift, all met; missed, the hold
+  parts: ``grp_`` inputs' outside part -10.8 ps at FF, ``sum_`` outputs'
+  -27.2 ps at SS and -13.1 ps at FF, while these paths' flat hold is at least
+  20.4 ps (``grp_``, FF), 43.7 ps (``sum_``, SS) and 24.0 ps (``sum_``, FF),
+  and the slice's own part of the ``sum_`` outputs at FF is at least 27.2 ps.
+
+The detailed-route stage
+------------------------
+
+The first attempt started at 07:17 on commit 773f649, at 15 threads; from
+08:00 to 08:28 CI ran beside it. Its first pass repeated release4's exactly
+(13,086 violations after the 0th iteration, 1,387 after the 1st, 0 after the
+16th) and took 5,899 s (release4: 5,590 s beside nothing). The hook's figures
+before its repair were release4's (setup -21.3 ps and hold -36.2 ps at SS,
+hold -14.0 ps at FF, two slew misses). At the clock balance's first
+threshold step the session stopped with ``map::at``: the router, still alive
+in the hook's session, looks each new master up in the libraries that it
+read when it started, and the hook had read the SLVT masters only after it.
+The trial of the hook above ran in a session without a router, so it could
+not show this.
+
+The probe: on the platform's ``gcd`` example, taken through global route in
+a scratch folder, ``detailed_route``, then the SLVT libraries read, then
+``replace_cell`` of a ``BUFx2`` to its SLVT twin stopped with ``map::at``;
+with the SLVT libraries read before ``detailed_route``, the swap passed and a
+second ``detailed_route`` in the same session passed. Commit 7b5b478 reads
+them in the stage's PRE hook (``flow/rsu_top/drt_pre.tcl``).
+
+The second attempt started at 09:28 on commit 7b5b478 from the same global
+route database. It had not finished when this session's work was landed, so
+no figure of it is given here; release4's own figures stand in the README.
