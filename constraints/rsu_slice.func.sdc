@@ -38,9 +38,18 @@ set_input_delay {*}$outside -max 650 [get_ports rst_sync_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_sync_n]
 
 # rounded groups to the release merge and input credits
+# The top captures these on branches of its tree that leave the slice's
+# clock path at the stem, and the late and early derates of such a branch
+# part by about 40 ps at SS and 20 ps at FF, so the top may take that much of
+# the hold and the slice holds its outputs that long past its mean arrival
+# (Specification, Budgets). Sign-off reads each corner alone. A flow session
+# has all corners loaded and takes the fast corner's figure, which binds
+# there: on its own the slice holds these outputs about twice as long at SS
+# as at FF.
+set output_hold [expr {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) ne "FF" ? -40 : -20}]
 set boundary_outputs [get_ports {sum_valid sum_data[*] sum_slot[*] sum_row[*] grp_credit}]
 set_output_delay {*}$outside -max 650 $boundary_outputs
-set_output_delay {*}$outside -min 0 $boundary_outputs
+set_output_delay {*}$outside -min $output_hold $boundary_outputs
 
 # scan
 # The top's own scan ports take 30% of the period, and its buffers and wire

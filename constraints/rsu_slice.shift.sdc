@@ -36,7 +36,10 @@ set data_outputs [delete_from_list [all_outputs] $scan_outputs]
 set_input_delay {*}$outside -max 3000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 3000 $data_outputs
-set_output_delay {*}$outside -min 0 $data_outputs
+# the top may take the hold of the grp_credit and sum_ outputs as in the
+# functional mode (Specification, Budgets)
+set output_hold [expr {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) ne "FF" ? -40 : -20}]
+set_output_delay {*}$outside -min $output_hold $data_outputs
 set_input_delay {*}$outside -max 3500 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 3500 $scan_outputs

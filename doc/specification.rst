@@ -656,7 +656,7 @@ The slice port budgets count from the mean clock arrival at the slice's register
      - 320 ps to the capturing register
    * - ``grp_credit`` and ``sum_`` outputs
      - functional
-     - 650 ps, minimum 0
+     - 650 ps, minimum -40 ps, -20 ps at FF
      - 320 ps from the launching register
    * - ``rst_sync_n``
      - functional
@@ -674,6 +674,10 @@ The slice port budgets count from the mean clock arrival at the slice's register
      - scan shift
      - 3500 ps, minimum 0
      - the rest of the period
+   * - ``grp_credit`` and ``sum_`` outputs
+     - scan shift
+     - 30% of the period, minimum -40 ps, -20 ps at FF
+     - the rest of the period
    * - all ports
      - scan shift
      - 30% of the period, minimum 0
@@ -681,7 +685,7 @@ The slice port budgets count from the mean clock arrival at the slice's register
 
 The top's share covers the register's clock-to-output and about 145 um of wire from the crossbar register, or to the release FIFOs. The slice's share covers the short path between the pin and its register at the port edge. ``rst_sync_n`` fans out to the slice's control registers, inside in 291 to 303 ps, and its top part, from the register in the stem up the stem and along the band to the west slices, measured 602.7 ps in run release4 and 631.6 ps with the slices clocked 27 ps earlier, so it gets 650 ps outside and 320 ps inside (it had 500 and 470). In scan shift only the chains matter, and every port gets 30% of the 10 ns period outside. The top's own scan ports take that share ahead of its buffers and wire to the slice pins, about 400 ps, so the slice's scan ports get 3,500 ps outside in scan shift (3,415.5 ps measured in release4, 3,437.2 ps with the earlier slices) and its chain ports 750 ps in the functional mode (726.7 and 732.0 ps measured), leaving 220 ps inside, where the slice's chain ends take 215 to 218 ps; the slice's flow holds that part, and the top's has the margin, since it varies more from run to run. ``scan_en`` keeps 30% in the functional mode, because the flow times it there to every SE pin and it changes only between shift and capture. The rest of the period is the period less the outside budget and the 30 ps setup uncertainty. The slice's constraints give the outside figures as its input and output delays, counted from its register nearest the mean arrival. The port budgets of the unit are given in Integration notes, Port timing.
 
-A boundary path is split at the slice pin. On the launching side, the part runs from the mean arrival at the slice's registers to the data's latest arrival at the pin. The capturing side takes what the period, less the setup uncertainty and the path's slack, leaves after that. It holds the path from the pin to the register, the register's setup time and the amount by which the register is clocked before the mean. The top is the launching side of a slice input and the capturing side of an output. For hold, the launching part is the data's earliest arrival at the pin less the mean arrival, and the capturing part is the hold slack less the launching part. Both must be at least 0. An input therefore must not change at the slice pin before the mean arrival, and an output may change there from the mean arrival on, so that each side meets hold on its own.
+A boundary path is split at the slice pin. On the launching side, the part runs from the mean arrival at the slice's registers to the data's latest arrival at the pin. The capturing side takes what the period, less the setup uncertainty and the path's slack, leaves after that. It holds the path from the pin to the register, the register's setup time and the amount by which the register is clocked before the mean. The top is the launching side of a slice input and the capturing side of an output. For hold, the launching part is the data's earliest arrival at the pin less the mean arrival, and the capturing part is the hold slack less the launching part. The top's part must be at least the row's minimum, and the slice's part at least 0 or, where that minimum is negative, at least as much as the top may take. An input therefore must not change at the slice pin before the mean arrival. The outputs' minimum is negative because the top captures them on branches of its tree beyond the stem that it shares with the slice: the capturing register's hold is timed at its late arrival, 5% of about 400 ps after its mean at SS and of about 200 ps at FF, and the balance between the two trees adds to that or takes from it (with the routed clock balance of run route-patch-vt the top's part was -27.2 ps at SS and -13.1 ps at FF). So the top may take up to 40 ps of the hold at SS (and at TT) and 20 ps at FF, and the slice holds its outputs that long past its mean arrival. The slice's constraints give these minimums corner by corner in sign-off; a flow session, which has all corners loaded at once, takes the fast corner's figure, since on its own the slice holds its outputs about twice as long at SS as at FF (98.4 and 48.2 ps on release4's slice). The ``grp_`` inputs keep a minimum of 0: the slice's own hold at those pins is 4.6 ps at FF, and a delay there would come out of an inside setup part that is already 297.6 ps of its 320 at SS, so their hold is the top tree's to balance.
 
 The budgets follow from the paths in the top. The table gives the worst part over the four slices at SS, in the functional mode except for the last row, measured flat with extracted parasitics in run route2 (slices of run route5). Clock arrival gives both corners and every row. ``make flat-timing`` reads the budget table above, checks the slice's constraints against it, and checks every boundary path against it at SS and FF in both modes.
 
@@ -719,7 +723,7 @@ The budgets follow from the paths in the top. The table gives the worst part ove
      - as in the functional mode
      - 327.0 ps
 
-The setup budgets of the ``grp_``, ``sum_`` and ``rst_sync_n`` rows cover their measured parts. The top's parts leave 276.1 ps (``grp_`` inputs), 161.7 ps (outputs) and 113.0 ps (``rst_sync_n``), and the slice's parts 35.1, 70.5 and 143.0 ps. The scan rows can't be met while the top's own scan ports take 30% of the period ahead of the slice pin, so either the slice's scan budgets must grow by the top's wire or the top's scan port budget must shrink by it. On the hold side the crossbar registers of ``u_slice3`` are clocked 45.9 ps before that slice's mean arrival at FF, so the ``grp_`` inputs reach its pins up to 8.4 ps before the mean. At the ``sum_`` outputs the release FIFO registers in the top are clocked late against the slices' mean arrival, by 48.7 ps at SS with the late derate behind ``u_slice2/sum_data[2]``, and need the data held for up to 48.1 ps past the mean at SS and 16.7 ps at FF. The slice holds its outputs for at least 65.1 ps (SS) and 31.1 ps (FF) past the mean, so every boundary path meets hold flat (worst 16.4 ps, at FF), but the top does not meet the budget's minimum of 0 on its own. These misses are open.
+The setup budgets of the ``grp_``, ``sum_`` and ``rst_sync_n`` rows cover their measured parts. The top's parts leave 276.1 ps (``grp_`` inputs), 161.7 ps (outputs) and 113.0 ps (``rst_sync_n``), and the slice's parts 35.1, 70.5 and 143.0 ps. The scan rows can't be met while the top's own scan ports take 30% of the period ahead of the slice pin, so either the slice's scan budgets must grow by the top's wire or the top's scan port budget must shrink by it. On the hold side the crossbar registers of ``u_slice3`` are clocked 45.9 ps before that slice's mean arrival at FF, so the ``grp_`` inputs reach its pins up to 8.4 ps before the mean. At the ``sum_`` outputs the release FIFO registers in the top are clocked late against the slices' mean arrival, by 48.7 ps at SS with the late derate behind ``u_slice2/sum_data[2]``, and need the data held for up to 48.1 ps past the mean at SS and 16.7 ps at FF. The slice holds its outputs for at least 65.1 ps (SS) and 31.1 ps (FF) past the mean, so every boundary path meets hold flat (worst 16.4 ps, at FF), but the top does not meet the budget's minimum of 0 on its own. The outputs' minimums of -40 and -20 ps above replace that 0 since the routed clock balance; the ``grp_`` inputs' miss at FF is open.
 
 Model checking
 --------------

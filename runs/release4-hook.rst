@@ -129,3 +129,45 @@ them in the stage's PRE hook (``flow/rsu_top/drt_pre.tcl``).
 The second attempt started at 09:28 on commit 7b5b478 from the same global
 route database. It had not finished when this session's work was landed, so
 no figure of it is given here; release4's own figures stand in the README.
+
+Output hold minimums by corner
+------------------------------
+
+The hold parts of the ``grp_credit`` and ``sum_`` outputs had a minimum of 0
+on each side, which no balance of the trees can give: the top captures these
+outputs on branches beyond the stem that it shares with the slice, and a
+capturing register's hold is timed at its late arrival. The table now lets
+the top's part go to -40 ps at SS (and TT) and -20 ps at FF, and asks the
+slice to hold its outputs that long past its mean arrival (Specification,
+Budgets). The slice's SDCs give the figure of the corner that a sign-off
+session reads, and a flow session, which has all corners loaded, the fast
+corner's. Flat timing reads a corner's own minimum from the table and
+compares the slice's SDC with it at SS and at FF.
+
+Measured on release4's slice database (release2's) in a scratch copy of the
+working tree, with the new constraints:
+
+- the slice alone, the worst hold at its boundary ports (own script in
+  OpenROAD on sign-off's extraction): ``grp_`` inputs 4.6 ps at FF and 22.4
+  ps at SS, outputs 48.2 ps at FF and 98.4 ps at SS against a minimum of 0,
+  28.2 and 58.4 ps against the new -20 and -40 ps;
+- ``signoff run signoff/rsu_slice.toml --only sdc,constrained,timing,slack``:
+  SIGNOFF PARTIAL, 8 passed, setup +7.6 ps and hold +4.6 ps as before;
+- flat timing on route-patch-vt's databases (above): the outputs' top part
+  -27.2 ps at SS and -13.1 ps at FF against -40 and -20 ps, the slice's part
+  59.7 and 27.2 ps against 40 and 20 ps, met in both modes; the slice's SDC
+  agrees with the table at both corners in both modes. Left: the ``grp_``
+  inputs' outside part at FF, -10.8 ps against 0 (101 pins, both modes).
+  With the table's FF minimum of the outputs moved to -25 ps
+  (``tests/cases/slice_budgets_corner.rst``) the check found 5 disagreements
+  with the functional SDC at FF and none at SS.
+
+The ``grp_`` inputs keep their minimum of 0. The slice holds them only 4.6 ps
+at FF on its own, and a delay there would come out of an inside setup part
+that is 297.6 ps of its 320 at SS in route-patch-vt; their launching
+registers in the crossbar are clocked before the slices' mean arrival at FF,
+which is the top tree's to correct. The slice's flow has not run with the
+new constraints: a flow session now asks 20 ps more hold at the outputs,
+which release4's slice gives on its own (48.2 ps at FF, against 20 ps and the
+flow's 16 ps margin), so the slice is expected, not shown, to come out as
+before.

@@ -112,12 +112,15 @@ proc budget_row {budgets mode port direction} {
   return $best
 }
 
-# outside maximum, outside minimum and inside maximum of a budget row in ps
-proc budget_limits {budget period uncertainty} {
+# outside maximum, outside minimum and inside maximum of a budget row in ps at
+# a corner; the minimum is a dict of the corners named in the row and
+# "other" for the rest
+proc budget_limits {budget period uncertainty corner} {
   lassign $budget label patterns modes outside inside
-  lassign $outside kind value minimum
+  lassign $outside kind value minimums
   set outside_max [expr {$kind eq "percent" ? $value * $period / 100.0 : double($value)}]
   set inside_max [expr {$inside eq "rest" ? $period - $uncertainty - $outside_max : double([lindex $inside 1])}]
+  set minimum [expr {[dict exists $minimums $corner] ? [dict get $minimums $corner] : [dict get $minimums other]}]
   return [list $outside_max [expr {double($minimum)}] $inside_max]
 }
 
@@ -570,13 +573,25 @@ foreach cells [lrange $table 1 end] {
   if {[regexp {shift|each mode} $mode_text]} {
     lappend row_modes shift
   }
-  if {[regexp {^(\d+) ps, minimum (-?\d+)} $outside_text -> value minimum]} {
-    set outside [list ps $value $minimum]
-  } elseif {[regexp {^(\d+)% of the period, minimum (-?\d+)} $outside_text -> value minimum]} {
-    set outside [list percent $value $minimum]
+  # "650 ps, minimum 0" or, with a corner's own minimum,
+  # "650 ps, minimum -40 ps, -20 ps at FF"
+  if {[regexp {^(\d+) ps, minimum (-?\d+)( ps, (-?\d+) ps at ([A-Z]+))?$} $outside_text -> value minimum \
+       - corner_minimum corner]} {
+    set kind ps
+  } elseif {[regexp {^(\d+)% of the period, minimum (-?\d+)( ps, (-?\d+) ps at ([A-Z]+))?$} $outside_text -> value \
+       minimum - corner_minimum corner]} {
+    set kind percent
   } else {
     fail_run "budget row $label: unparsed outside budget \"$outside_text\""
   }
+  set minimums [dict create other $minimum]
+  if {$corner ne ""} {
+    if {$corner ni [dict keys $corners]} {
+      fail_run "budget row $label: no corner $corner"
+    }
+    dict set minimums $corner $corner_minimum
+  }
+  set outside [list $kind $value $minimums]
   if {[regexp {^(\d+) ps} $inside_text -> value]} {
     set inside [list ps $value]
   } elseif {[regexp {^the rest of the period} $inside_text]} {
@@ -686,154 +701,161 @@ if {[dict size $slice_ports] == 0} {
 }
 
 # the slice's own constraints against the budgets
-# Each mode's SDC is read in an interpreter of its own that records port
-# delays and nothing else, so any command that it does not know fails here.
+# Each mode's SDC is read at each corner in an interpreter of its own that
+# records port delays and nothing else, so any command that it does not know
+# fails here.
 set clock_periods {}
 set held {}
 foreach mode $modes {
-  set reader [interp create]
-  interp eval $reader [list set ports $slice_ports]
-  interp eval $reader {
-    set delays {}
-    set constants {}
-    proc source {args} {}
-    foreach command {get_clocks get_lib_cells set_driving_cell set_load set_timing_derate} {
-      proc $command {args} {}
-    }
-    proc create_clock {args} {
-      set ::period [lindex $args [expr {[lsearch -exact $args -period] + 1}]]
-    }
-    proc set_clock_uncertainty {args} {
-      if {[lindex $args 0] eq "-setup"} {
-        set ::uncertainty [lindex $args 1]
+  foreach {corner role} $corners {
+    set reader [interp create]
+    interp eval $reader [list set ports $slice_ports]
+    interp eval $reader {
+      set delays {}
+      set constants {}
+      proc source {args} {}
+      foreach command {get_clocks get_lib_cells set_driving_cell set_load set_timing_derate} {
+        proc $command {args} {}
       }
-    }
-    proc get_ports {patterns} {
-      set found {}
-      foreach pattern $patterns {
-        set glob [string map {\[ \\\[ \] \\\]} $pattern]
-        set matched [lsearch -all -inline -glob [dict keys $::ports] $glob]
-        if {[llength $matched] == 0} {
-          error "get_ports $pattern matches no slice port"
-        }
-        lappend found {*}$matched
+      proc create_clock {args} {
+        set ::period [lindex $args [expr {[lsearch -exact $args -period] + 1}]]
       }
-      return $found
-    }
-    proc all_inputs {} {
-      return [dict keys [dict filter $::ports value input]]
-    }
-    proc all_outputs {} {
-      return [dict keys [dict filter $::ports value output]]
-    }
-    proc delete_from_list {list remove} {
-      set kept {}
-      foreach item $list {
-        if {$item ni $remove} {
-          lappend kept $item
+      proc set_clock_uncertainty {args} {
+        if {[lindex $args 0] eq "-setup"} {
+          set ::uncertainty [lindex $args 1]
         }
       }
-      return $kept
-    }
-    proc set_case_analysis {value ports} {
-      foreach port $ports {
-        dict set ::constants $port $value
-      }
-    }
-    proc at_mean_arrival {clock} {
-      return [list -clock $clock]
-    }
-    proc set_input_delay {args} {
-      record input $args
-    }
-    proc set_output_delay {args} {
-      record output $args
-    }
-    proc record {kind words} {
-      set sides {max min}
-      set value ""
-      set skip 0
-      foreach word [lrange $words 0 end-1] {
-        if {$skip} {
-          set skip 0
-          continue
-        }
-        switch -- $word {
-          -max - -min {
-            set sides [string range $word 1 end]
+      proc get_ports {patterns} {
+        set found {}
+        foreach pattern $patterns {
+          set glob [string map {\[ \\\[ \] \\\]} $pattern]
+          set matched [lsearch -all -inline -glob [dict keys $::ports] $glob]
+          if {[llength $matched] == 0} {
+            error "get_ports $pattern matches no slice port"
           }
-          -clock - -reference_pin {
-            set skip 1
+          lappend found {*}$matched
+        }
+        return $found
+      }
+      proc all_inputs {} {
+        return [dict keys [dict filter $::ports value input]]
+      }
+      proc all_outputs {} {
+        return [dict keys [dict filter $::ports value output]]
+      }
+      proc delete_from_list {list remove} {
+        set kept {}
+        foreach item $list {
+          if {$item ni $remove} {
+            lappend kept $item
           }
-          -add_delay {}
-          default {
-            if {$value ne "" || ![string is double -strict $word]} {
-              error "set_${kind}_delay: unexpected $word"
+        }
+        return $kept
+      }
+      proc set_case_analysis {value ports} {
+        foreach port $ports {
+          dict set ::constants $port $value
+        }
+      }
+      proc at_mean_arrival {clock} {
+        return [list -clock $clock]
+      }
+      proc set_input_delay {args} {
+        record input $args
+      }
+      proc set_output_delay {args} {
+        record output $args
+      }
+      proc record {kind words} {
+        set sides {max min}
+        set value ""
+        set skip 0
+        foreach word [lrange $words 0 end-1] {
+          if {$skip} {
+            set skip 0
+            continue
+          }
+          switch -- $word {
+            -max - -min {
+              set sides [string range $word 1 end]
             }
-            set value $word
+            -clock - -reference_pin {
+              set skip 1
+            }
+            -add_delay {}
+            default {
+              if {$value ne "" || ![string is double -strict $word]} {
+                error "set_${kind}_delay: unexpected $word"
+              }
+              set value $word
+            }
+          }
+        }
+        if {$value eq ""} {
+          error "set_${kind}_delay without a delay"
+        }
+        foreach port [lindex $words end] {
+          foreach side $sides {
+            dict set ::delays $port $kind $side $value
           }
         }
       }
-      if {$value eq ""} {
-        error "set_${kind}_delay without a delay"
+    }
+    set constraints constraints/rsu_slice.$mode.sdc
+    set file [open $constraints]
+    set text [read $file]
+    close $file
+    set ::env(SIGNOFF_MODE) $mode
+    set ::env(SIGNOFF_CORNER) $corner
+    set failed [catch {interp eval $reader $text} message]
+    unset ::env(SIGNOFF_MODE) ::env(SIGNOFF_CORNER)
+    if {$failed} {
+      fail_run "$constraints at $corner: $message"
+    }
+    if {[catch {interp eval $reader {list $::period $::uncertainty}} figures]} {
+      fail_run "$constraints gives no clk_core period or setup uncertainty"
+    }
+    dict set clock_periods $mode $figures
+    lassign $figures period uncertainty
+    set delays [interp eval $reader {set delays}]
+    set constants [interp eval $reader {set constants}]
+    interp delete $reader
+    foreach port [dict keys $constants] {
+      dict lappend held $port $mode
+    }
+    set disagreements {}
+    dict for {port direction} $slice_ports {
+      if {$port eq "clk_core"} {
+        continue
       }
-      foreach port [lindex $words end] {
-        foreach side $sides {
-          dict set ::delays $port $kind $side $value
+      set base [regsub {\[\d+\]$} $port ""]
+      set budget [budget_row $budgets $mode $port $direction]
+      if {$budget eq ""} {
+        dict set disagreements "$base has no budget row in $mode mode" 1
+        continue
+      }
+      lassign [budget_limits $budget $period $uncertainty $corner] outside_max outside_min
+      if {![dict exists $delays $port $direction max] || ![dict exists $delays $port $direction min]} {
+        if {![dict exists $constants $port]} {
+          dict set disagreements "$base has no $direction delay in $constraints" 1
         }
+        continue
+      }
+      set given [list [dict get $delays $port $direction max] [dict get $delays $port $direction min]]
+      if {abs([lindex $given 0] - $outside_max) > 0.05 || abs([lindex $given 1] - $outside_min) > 0.05} {
+        dict set disagreements [format "%s in %s at %s: %s/%s ps, budget %.1f/%.1f ps" $base $constraints $corner \
+          {*}$given $outside_max $outside_min] 1
       }
     }
-  }
-  set constraints constraints/rsu_slice.$mode.sdc
-  set file [open $constraints]
-  set text [read $file]
-  close $file
-  set ::env(SIGNOFF_MODE) $mode
-  set failed [catch {interp eval $reader $text} message]
-  unset ::env(SIGNOFF_MODE)
-  if {$failed} {
-    fail_run "$constraints: $message"
-  }
-  if {[catch {interp eval $reader {list $::period $::uncertainty}} figures]} {
-    fail_run "$constraints gives no clk_core period or setup uncertainty"
-  }
-  dict set clock_periods $mode $figures
-  lassign $figures period uncertainty
-  set delays [interp eval $reader {set delays}]
-  set constants [interp eval $reader {set constants}]
-  interp delete $reader
-  foreach port [dict keys $constants] {
-    dict lappend held $port $mode
-  }
-  set disagreements {}
-  dict for {port direction} $slice_ports {
-    if {$port eq "clk_core"} {
-      continue
+    foreach disagreement [dict keys $disagreements] {
+      lappend budget_misses "constraints and budgets differ: $disagreement"
     }
-    set base [regsub {\[\d+\]$} $port ""]
-    set budget [budget_row $budgets $mode $port $direction]
-    if {$budget eq ""} {
-      dict set disagreements "$base has no budget row in $mode mode" 1
-      continue
-    }
-    lassign [budget_limits $budget $period $uncertainty] outside_max outside_min
-    if {![dict exists $delays $port $direction max] || ![dict exists $delays $port $direction min]} {
-      if {![dict exists $constants $port]} {
-        dict set disagreements "$base has no $direction delay in $constraints" 1
-      }
-      continue
-    }
-    set given [list [dict get $delays $port $direction max] [dict get $delays $port $direction min]]
-    if {abs([lindex $given 0] - $outside_max) > 0.05 || abs([lindex $given 1] - $outside_min) > 0.05} {
-      dict set disagreements [format "%s in %s: %s/%s ps, budget %.1f/%.1f ps" $base $constraints {*}$given \
-        $outside_max $outside_min] 1
-    }
+    puts [format "budgets against %s at %s: %d slice ports, %d disagreements" $constraints $corner \
+      [dict size $slice_ports] [dict size $disagreements]]
   }
-  foreach disagreement [dict keys $disagreements] {
-    lappend budget_misses "constraints and budgets differ: $disagreement"
-  }
-  puts [format "budgets against %s: %d slice ports, %d disagreements" $constraints [dict size $slice_ports] \
-    [dict size $disagreements]]
+}
+dict for {port held_modes} $held {
+  dict set held $port [lsort -unique $held_modes]
 }
 
 # the clock tree is in once CTS has added its buffers
@@ -980,7 +1002,7 @@ foreach {corner role} $corners {
       if {$budget eq ""} {
         continue
       }
-      lassign [budget_limits $budget $period $uncertainty] outside_max outside_min inside_max
+      lassign [budget_limits $budget $period $uncertainty $corner] outside_max outside_min inside_max
       if {$direction eq "input"} {
         set values [list $setup_launch $setup_capture $hold_launch $hold_capture]
       } else {
@@ -1148,7 +1170,7 @@ foreach budget $budgets {
   foreach mode [lindex $budget 2] {
     foreach part $parts {
       set row {}
-      set limit ""
+      set limits {}
       foreach {corner role} $corners {
         set key [list $label $mode $part $corner]
         if {![dict exists $worst_parts $key]} {
@@ -1156,14 +1178,20 @@ foreach budget $budgets {
           continue
         }
         lassign [dict get $worst_parts $key] value pin limit
+        dict set limits $corner [grouped [format %.0f $limit]]
         lappend row "[grouped [format %.1f $value]][expr {[dict exists $overs $key] ? " (miss)" : ""}]"
       }
-      if {$limit eq ""} {
+      if {[dict size $limits] == 0} {
         continue
       }
       set side [expr {[string match *setup $part] ? "at most" : "at least"}]
+      if {[llength [lsort -unique [dict values $limits]]] == 1} {
+        set budget_text "$side [lindex [dict values $limits] 0]"
+      } else {
+        set budget_text "$side [join [lmap {corner limit} $limits {format "%s at %s" $limit $corner}] ", "]"
+      }
       lappend rows [concat [list $label [dict get {func functional shift "scan shift"} $mode] [string map {_ ", "} $part] \
-        "$side [grouped [format %.0f $limit]]"] $row]
+        $budget_text] $row]
     }
   }
 }

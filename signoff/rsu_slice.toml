@@ -19,7 +19,9 @@ name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
 # boundary budgets: the top's flop and channel wire take 650 ps of each
-# flop-to-flop path, the slice's own pin-to-register wire the rest
+# flop-to-flop path, the slice's own pin-to-register wire the rest; the
+# slice holds its grp_credit and sum_ outputs at least 20 ps past its mean
+# arrival (the SDC asks 40 ps at SS and TT, corner by corner)
 [[timing.port]]
 name = ["grp_valid", "grp_data*", "grp_slot*", "grp_row*", "grp_op*", "sum_credit"]
 modes = ["func"]
@@ -28,7 +30,7 @@ input_ns = [0.0, 0.65]
 [[timing.port]]
 name = ["sum_valid", "sum_data*", "sum_slot*", "sum_row*", "grp_credit"]
 modes = ["func"]
-output_ns = [0.0, 0.65]
+output_ns = [-0.02, 0.65]
 
 [[timing.port]]
 name = ["rst_sync_n"]

@@ -21,7 +21,7 @@ The picture is the routed top of run release4 (`scripts/layout_boxes.tcl` and `s
 | hold buffers | < 10% of cell area | top 3.34% of its own cells, 5.28% flat; slice 5.93% | `make target-checks-top` and `target-checks-slice` on release4 |
 | insertion delay, `clk_core` port to any flop or SRAM clock pin | 600 ps | 608.0 ps flat, missed (release3: 561.2 ps); 589.1 ps in route-patch-vt, with the routed clock balance of commit 773f649 | `make flat-timing` on release4; flat timing on route-patch-vt |
 | skew over the core domain, flat | 100 ps | 118.7 ps at SS, missed (release3: 108.2 ps), and 97.3 ps at FF; the top's registers at 554.3 ps on average against 576.4 to 585.6 ps for the four slices'. Route-patch-vt: 84.1 ps at SS and 83.3 ps at FF, the top's flip-flops at a mean of 516.0 ps against 510.5 to 516.3 ps for the slices' (mean of early and late arrivals) | `make flat-timing` on release4; flat timing on route-patch-vt |
-| slice port budgets, flat | the specification's Budgets table | missed on two hold parts: `grp_` inputs' outside hold part -21.2 ps at FF (347 pins; release3 -7.3 ps) and `sum_` outputs' outside hold part -3.4 ps at FF (8 pins; release3 -13.3 ps at SS). Against the table as derived again in commit 659fe6e, `rst_sync_n`'s outside part 602.7 ps is within 650 and the scan ports' 726.7 ps within 750 (func) and 3,415.5 ps within 3,500 (shift); against the table that release4 ran with (500, 650 and 3,400) they missed. The slice meets the new inside parts on release4's database (sign-off's timing checks with the new constraints: setup +7.6 ps at `scan_in[1]`, hold +4.6 ps). Route-patch-vt: `rst_sync_n` 631.7 ps (650), scan 736.8 ps (750) and 3,439.9 ps (3,500) met; hold parts missed: `grp_` -10.8 ps at FF, `sum_` -27.2 ps at SS and -13.1 ps at FF | `make flat-timing` on release4; `signoff --only sdc,constrained,timing,slack` at the slice on commit 659fe6e |
+| slice port budgets, flat | the specification's Budgets table | route-patch-vt against the current table: missed only on the `grp_` inputs' outside hold part at FF, -10.8 ps against 0 (101 pins, both modes; release4 -21.2 ps); the outputs' hold parts met against their corner minimums, the top's -27.2 ps (SS) and -13.1 ps (FF) against -40 and -20, the slice's 59.7 and 27.2 ps against 40 and 20; `rst_sync_n` 631.7 ps (650), scan 736.8 ps (750) and 3,439.9 ps (3,500). The slice meets its side on its own with the new constraints (sign-off's `sdc`, `constrained`, `timing` and `slack` checks on release4's slice: setup +7.6 ps, hold +4.6 ps) | flat timing on route-patch-vt; `signoff --only sdc,constrained,timing,slack` at the slice |
 | SLVT share of cells | 25% | top 0.04%, flat 8.33%, slice 10.66% | `make target-checks-top` and `target-checks-slice` on release4 |
 | accept-to-bank-write latency | 11 cycles | 10 cycles | `make test-latency` |
 | sustained workload, two-way schedule in rank order | 75% of peak | local-first 100%, peer-first 100% | bench `+test=workload` |
@@ -54,6 +54,7 @@ The picture is the routed top of run release4 (`scripts/layout_boxes.tcl` and `s
 
 - The top's static IR drop passes sign-off on a routed top (release4, commit 3a158f1): 1.68% on VDD and 2.39% on VSS against 2.5%, both worst at staging macro 3, with the slices' own M6 rows every 5.4 um and the slice abstract's supply pins cut to where those rows land (commits a2c73bc and 22f54a2); release3's grid and abstract read 9.35% and 8.00% at the nodes where the solver draws the slices' currents. Sign-off noted that nothing failed under the IR `tool:` row, which is removed. The VSS margin at staging macro 3 is 0.8 mV, as in every variant since release1.
 - The slice's budgets for `rst_sync_n` and the scan ports are derived again from release4's measured top parts (commit 659fe6e; Specification, Budgets): `rst_sync_n` 650 ps outside and 320 ps inside (was 500 and 470), the chain ports 750 ps outside in the functional mode (650) and 3,500 ps in shift (3,400). Both slice SDCs and the slice's sign-off port entries follow the table. On release4's slice database with the new constraints, sign-off's `sdc`, `constrained`, `timing` and `slack` checks passed (SIGNOFF PARTIAL, 8 passed): setup +7.6 ps at SS at `scan_in[1]`, whose inside part is now 220 ps, and hold +4.6 ps.
+- Corner-wise hold minimums for the slice's `grp_credit` and `sum_` outputs (Specification, Budgets): the top's part may go to -40 ps at SS and TT and -20 ps at FF, and the slice holds its outputs that long past its mean arrival, since the top captures them on branches beyond the shared stem, timed at their late arrival, and a minimum of 0 on both sides could not be met by any balance. The slice's SDCs give the figure of the corner that sign-off reads, and a flow session, with all corners loaded, the fast corner's. Flat timing reads a corner's own minimum and checks the slice's SDC at each corner (seen to fail on tests/cases/slice_budgets_corner.rst). On route-patch-vt's databases both output rows are met in both modes (the top's part -27.2 and -13.1 ps, the slice's 59.7 and 27.2 ps), and on release4's slice the new constraints pass sign-off's timing checks (runs/release4-hook.rst, Output hold minimums by corner). The slice's flow has not run with them yet.
 - Flat timing's budget check: where a row lets the top's part of a hold path go below 0, the slice's part must make up that much, where before it had to reach only 0 (commit 2e4eb72; seen to fail on a copy of the specification with the `sum_` outputs' minimum at -100 ps: 518 pins under 100 ps at SS).
 - The `rel_data` outputs meet setup: the eight release read pointers have an ungated clock branch of their own, clocked 30 ps ahead of the wanted time like the release FIFO entries, and in release2 the worst output is +21.1 ps at SS (`rel_data[106]`), where three earlier attempts left `rel_data[41]` at -14.5 ps. Its pending row is removed.
 - The top's tree takes the slice's clock insertion from the slice's own build: the views step measures the mean clock arrival at the slice's registers as sign-off does (289.4 ps in release2, sign-off's figure to the 0.1 ps), where a hand-set number had to be copied from the slice's last sign-off.
@@ -62,7 +63,7 @@ The picture is the routed top of run release4 (`scripts/layout_boxes.tcl` and `s
 
 - The top is not signed off: release4's sign-off fails only `slack`, on hold at SS (-30.3 ps, and -7.4 ps at TT) at `mwb_slot[0]` into `u_wb_ingress.g_entry[0].slot_q[0]` and one more endpoint, on the `rsu_top:slack` pending row. The tree stage gave that entry's half behind `u_icg_part2` five delay buffers to meet the wanted time on its estimates; on the routed wires the branch is clocked about 50 ps after the port's reference register (572.0 against 470.1 ps at SS, late and early derate), and the detailed-route hook's hold repair inserted nothing there (`RSZ-0064`), while entry 1, clocked early, holds the setup side of the same ports (+6.4 ps at `mwb_data[349]`). The branches of the top's tree drift apart between the tree's estimates and the routed wires; the next step is a balance of the branches on the routed database that needs no new wires, such as stepping their delay buffers' thresholds (runs/release4.rst, Routing). Why the hold repair left these endpoints was read after the run on its final database: the driver of their net is the port's input buffer, which the global placement stage marks dont_touch (`flow/rsu_top/global_place_post.tcl`), and `repair_timing -hold` there inserted five buffers elsewhere and none on this net, while both loads have over 300 ps of setup slack. An `HB4xp67` inserted by `insert_buffer -load_pins` on the two loads took the endpoint from -36.2 to +127.9 ps on estimates (setup +35.5 ps). From commit 773f649 the detailed-route hook, after `repair_timing -hold`, puts a delay cell in front of each endpoint still under the margin, through a port buffer's dont_touch net too, sized from `HB1xp67` up (`flow/rsu_top/route_hold.tcl`); on release4's first routed database (its second route left out) it took the three endpoints that the resizer left, with an `HB4xp67` on `mwb_slot[0]`'s two loads. No routed run has shown it yet (runs/release4-hook.rst).
 - Flat timing (release4, both levels on sign-off's extracted parasitics): insertion 608.0 ps against 600, skew 118.7 ps against 100, setup -13.0 ps and hold -15.3 ps (func) and -21.7 ps (shift) at SS on the writeback port inputs. The top's registers average 554.3 ps against 576.4 to 585.6 ps for the slices': the commit 2e17b8a estimate moved the top's registers about 55 ps later than in release3, but the slice pins moved later as well. On global routes the shared west trunk leg detours through the band's most crowded stretch, between the two west slices' pin fields (on M4 three to five times the guides a column of the band's east half), and reads 60 ps late; the hook delays the east legs to match it (31.0 ps on average) and the top's root after them (25.9 ps), and on extraction the slices come out 22 to 31 ps later than the top. A trial on release4's final database with the trunk's heads, legs, tails and their delay buffers stepped from LVT to SLVT (22 cells, no wire changed; not committed) put the slices at 544.5 to 551.9 ps against 554.7 ps for the top, insertion at 594.6 ps and skew at 104.9 ps, flat setup +10.7 ps; its skew then lies inside the top's own tree, from a crossbar register of slice 2 at 594.6 ps to a release register at 489.8 ps (runs/release4.rst, Flat timing). From commit 773f649 the detailed-route hook, and after it the route patch stage, step clock buffers one threshold on extracted parasitics (`flow/rsu_top/route_clock.tcl`): the trunk's own buffers until the slices' registers meet the top's on average to within 3 ps, then buffers above the top's registers outside 500 to 590 ps. On release4's first routed database it took 23 steps: the slices from +29.0 ps after the top's on average to +2.6 ps, the top's registers from 489.3 to 594.2 ps to 505.1 to 589.2 ps (latest arrivals at SS on the flow's extraction, no derates). The first routed run with it stopped in the hook (`map::at`: the router knew no SLVT master, fixed in commit 7b5b478). The route patch stage of commit 7b5b478 alone on release4's routed database (route-patch-vt) took the same 23 steps and gave flat insertion 589.1 ps, skew 84.1 ps (SS) and 83.3 ps (FF), setup +6.1 ps; flat hold still misses at SS on the `mwb_slot` inputs (-32.7 ps), which the hook's hold cells are to repair in a full run. doc/clock_arrival.rst is still generated from release3.
-- Slice port budgets, hold (release4): `grp_` inputs' outside hold part -21.2 ps at FF (347 pins), `sum_` outputs' outside hold part -3.4 ps at FF (8 pins); with the trunk trial above -11.0 ps, and -30.7 ps (SS) and -14.1 ps (FF). The flat hold of these paths is met (the worst `sum_` path of slice 3 in the trial: +41.0 ps at SS), but a minimum of 0 on each side cannot hold with 5% derates on about 500 ps of clock at each end: the capturing side takes the spread between the late and the early derate beyond the common stem (about 40 ps at SS, 20 ps at FF), whichever side captures. A minimum below 0 for the top needs the slice to make it up (flat timing now checks that), and one figure for all corners does not fit both: the slice's `sum_` outputs hold 57.5 ps (SS) and 26.3 ps (FF) past its mean arrival, against the top's -30.7 and -14.1 ps in the trial. Corner-wise minimums, or the release FIFO entries clocked earlier inside the skew window, are the ways left. The `grp_` paths have the least flat hold: 9.1 ps at FF in release4 (`u_slice2/grp_data[26]`) and 20.2 ps in the trial, against 41.0 ps at SS and 23.1 ps at FF for the `sum_` paths in the trial. With the routed clock balance (route-patch-vt) the parts are -10.8 ps (`grp_`, FF), -27.2 ps (`sum_`, SS) and -13.1 ps (`sum_`, FF), and the flat hold of these paths at least 20.4, 43.7 and 24.0 ps; one minimum of -28 ps for the `sum_` outputs would ask the slice for 28 ps at FF, where it gives 27.2 ps. So the rows keep their minimum of 0 and stay missed until corner-wise minimums, or an earlier clock for the release FIFO entries, are worked out.
+- Slice port budgets, hold: the `grp_` inputs' outside part misses its minimum of 0 at FF, -10.8 ps at `u_slice2/grp_data[129]` in route-patch-vt (101 pins; release4 -21.2 ps), because the crossbar registers that launch them are clocked before the slices' mean arrival at FF. The slice can't make it up: on its own it holds those pins 4.6 ps at FF (release4's slice), and a delay there would come out of an inside setup part that is 297.6 ps of its 320 at SS; the top's tree is to clock those registers later at FF. The flat hold of these paths is met (at least 20.4 ps at FF in route-patch-vt). The outputs' rows are met since their minimums became corner-wise (Closed).
 - The flow's port reference: each stage takes the register nearest the mean arrival on its own parasitics, and the registers taken at the tree stage and on global routes lie 18 ps after sign-off's on extracted parasitics, so the flow's repair saw the outputs 18 ps better than sign-off. Route5's ECO reads the SDC again on extracted parasitics before it repairs; the stages before it still count from their own registers.
 - Repair on the routed database: the detailed-route hook repairs hold, slew and capacitance on parasitics extracted in a child session and calls the router again in its own session. In route5 it repaired the routed hold (-12.6 ps at SS before, +20.4 ps after; FF -2.8 and +10.0 ps) with 53 hold buffers and one slew buffer, and the repair with the router's second pass took 48 min against 79 min for the first pass. In release2 it added 95 hold buffers (FF hold -1.0 to +9.2 ps), and the repair with the second pass took 39 min; its `repair_design` ran without estimated parasitics (EST-0027), counted two slew violations and changed nothing. In release3 it added 196 cells (FF hold -9.2 to +3.0 ps) in 45 min, and its one slew miss was a clock pin, which it leaves to the route patch stage. The router routes the changed nets incrementally there, but its passes still cost most of a full route, so the hook is the third attempt at routed repair rather than a cheap ECO stage. A fourth, the route patch stage inserting hold cells and routing them in its own session (a trial on release4's routed database, 5 cells), went over the whole top: 43 min for the router's 0th iteration, which left 469 violations where there were none, and it stopped in the 2nd with `DRT-1231` on a pin of an untouched net, 80 min in (runs/release4-hook.rst); so the route patch stage adds no cells, and hold cells go into the hook, ahead of the second route that it runs anyway. Setup repair in that session crashed the tool before (signal 11 in the router's pin access), and the resizer's own threshold swap crashes in incremental global routing on a routed database (signal 11 in `GlobalRouter::addDirtyNet`), so setup is repaired by the route patch stage's script.
 - `make signoff` pins the threads of each run (the slice's flow alone at 14, the top's flow at 13 beside the slice's sign-off at 2, the top's sign-off at 12 beside the checks that don't read its folder). In release2 it took 5 h 1 min from a clean checkout, over the 5 hours asked for: the slice's flow 54 min, the top's flow 3 h 9 min (global route 26 min, release1 48 min; detailed route with its hook 1 h 59 min), the top's sign-off 48 min and the checks after it 10 min (runs/release2.rst). Release3 ran beside a session's other work and was cut off, so it measures nothing (its top's sign-off took 60 min and the checks after it 19 min). From commit b4fed01 the top's route stage runs at 15 threads, since nothing else runs beside its detailed route. From commit c4eef8a the checks after the top's sign-off run flat timing's four sessions at once beside the top's target checks: on release3's databases flat timing took 4 min 49 s so, with the same figures, against 18 min 38 s for both checks one session at a time. The detailed-route hook's second pass (39 to 45 min) is the next saving to look for. From commit afb7876 the top's sign-off starts in a make of its own as soon as its database is written, with the checks beside it one at a time; in release4 it waited 7 min for a slot behind the scan simulations. Release4 ran on three commits and beside other work, so it measures no clean run either: its top route stage took 3 h 28 min (global route 1 h 1 min with a 1,877 s repair; detailed route 2 h 27 min, its first pass 5,590 s at 15 threads). With release4's stage times a clean run would take about 6.5 hours, longer than a session can land: the top's detailed route (its first pass alone 93 to 98 min, each of the router's first two iterations about 30 min over 13,086 and then 1,387 violations from the crowded west band) and its global-route repair are the parts to bring down.
