@@ -30,6 +30,7 @@ OWN = {
     "ROUTE_PATCH_WC_LIBS": ["route", "final"],
     "ROUTE_PATCH_BC_LIBS": ["route", "final"],
     "ROUTE_PATCH_CLOCK_SLEW": ["final"],
+    "ROUTE_PATCH_HOLD_SINKS": ["final"],
     "ROUTE_PATCH_TRUNK_TOLERANCE": ["route", "final"],
     "ROUTE_PATCH_CLOCK_LATEST": ["route", "final"],
     "ROUTE_PATCH_CLOCK_SPREAD": ["route", "final"],

@@ -120,6 +120,10 @@ export ROUTE_PATCH_CLOCK_SLEW = 310
 export ROUTE_PATCH_TRUNK_TOLERANCE = 3
 export ROUTE_PATCH_CLOCK_LATEST = 590
 export ROUTE_PATCH_CLOCK_SPREAD = 90
+# hold endpoints left under the margin get their own clock branch one
+# threshold down (route_eco.tcl), up to buffers that clock this many sinks;
+# in release4 the entry behind mwb_slot[0] has 140 below its clock gate
+export ROUTE_PATCH_HOLD_SINKS = 200
 # The GDS merge streams the final DEF with the abstracts that it is given, and
 # streamed the SLVT cells of the route patch as empty stand-ins away from
 # their places (sign-off's LVS found 48 cells out of place on release2's

@@ -28,20 +28,23 @@ utl::info FLW 180 "route ECO: before, [slack_figures]"
 # detailed-route hook balanced them before its hold repair, and this corrects
 # what its second route moved. No cell is added here, so if a corner's worst
 # hold falls under the margin and below its value before, the steps go back.
-proc worst_holds {} {
-  lmap corner $::env(CORNERS) { sta::worst_slack_scene [sta::find_scene $corner] min }
+# each corner's worst slack, side min (hold) or max (setup)
+proc worst_slacks {side} {
+  lmap corner $::env(CORNERS) { sta::worst_slack_scene [sta::find_scene $corner] $side }
 }
-proc hold_worse {before_list} {
-  foreach before $before_list after [worst_holds] {
-    if {$after < $before && $after * 1e12 < $::env(HOLD_SLACK_MARGIN)} {
+# whether a corner's worst slack fell below both its value before and the
+# margin (ps)
+proc slack_worse {side before_list margin} {
+  foreach before $before_list after [worst_slacks $side] {
+    if {$after < $before && $after * 1e12 < $margin} {
       return 1
     }
   }
   return 0
 }
-set hold_before [worst_holds]
+set hold_before [worst_slacks min]
 set clock_steps [route_clock_balance]
-if {[hold_worse $hold_before]} {
+if {[slack_worse min $hold_before $::env(HOLD_SLACK_MARGIN)]} {
   foreach step [lreverse $::route_clock_steps] {
     replace_cell [get_cells [lindex $step 0]] [lindex $step 1]
   }
@@ -97,7 +100,7 @@ proc clock_slew_drivers {target} {
 if {![info exists ::env(ROUTE_PATCH_CLOCK_SLEW)] || ![string is double -strict $::env(ROUTE_PATCH_CLOCK_SLEW)]} {
   utl::error FLW 197 "route ECO: ROUTE_PATCH_CLOCK_SLEW is not a number"
 }
-set hold_before [worst_holds]
+set hold_before [worst_slacks min]
 set clock_swaps {}
 dict for {name net} [clock_slew_drivers $::env(ROUTE_PATCH_CLOCK_SLEW)] {
   set inst [$block findInst $name]
@@ -115,7 +118,7 @@ dict for {name net} [clock_slew_drivers $::env(ROUTE_PATCH_CLOCK_SLEW)] {
   lappend clock_swaps [list $name $master]
   utl::info FLW 199 "route ECO: clock driver $name of $net from $master to $twin"
 }
-if {[hold_worse $hold_before]} {
+if {[slack_worse min $hold_before $::env(HOLD_SLACK_MARGIN)]} {
   foreach swap $clock_swaps {
     replace_cell [get_cells [lindex $swap 0]] [lindex $swap 1]
   }
@@ -156,26 +159,31 @@ for {set pass 1} {$pass <= 20} {incr pass} {
   if {!$changed} break
 }
 
-# every change must be a threshold swap in place
-set swapped {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    utl::error FLW 181 "route ECO: $name was added"
+# every change must be a threshold swap in place; the cells changed
+proc threshold_swaps {masters} {
+  set block [ord::get_db_block]
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      utl::error FLW 181 "route ECO: $name was added"
+    }
+    set old [dict get $masters $name]
+    set new [$inst getMaster]
+    if {$old eq $new} continue
+    set stem {_ASAP7_75t_[LRS]+$}
+    if {[regsub $stem [$old getName] ""] ne [regsub $stem [$new getName] ""]
+        || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      utl::error FLW 182 "route ECO: $name went from [$old getName] to [$new getName]"
+    }
+    lappend swapped $inst
   }
-  set old [dict get $masters $name]
-  set new [$inst getMaster]
-  if {$old eq $new} continue
-  set stem {_ASAP7_75t_[LRS]+$}
-  if {[regsub $stem [$old getName] ""] ne [regsub $stem [$new getName] ""]
-      || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    utl::error FLW 182 "route ECO: $name went from [$old getName] to [$new getName]"
+  if {[llength [$block getInsts]] != [dict size $masters]} {
+    utl::error FLW 183 "route ECO: cells were removed"
   }
-  lappend swapped $inst
+  return $swapped
 }
-if {[llength [$block getInsts]] != [dict size $masters]} {
-  utl::error FLW 183 "route ECO: cells were removed"
-}
+set swapped [threshold_swaps $masters]
 
 # A faster cell shortens the hold path through it. Swaps that leave a hold
 # path under the margin (ps, as the pins' slack) go back.
@@ -207,6 +215,101 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 184 "route ECO: [llength $swapped] cells swapped to a lower threshold, $undone of them back for hold (hold read on $timed pins), $slvt SLVT cells"
+
+# Hold endpoints still under the margin: the capturing register's clock comes
+# earlier when a buffer on its own branch steps one threshold down, which
+# adds no cell and moves no wire. In release4 the one such endpoint,
+# u_wb_ingress.g_entry[0].slot_q[0] behind mwb_slot[0], was clocked about
+# 50 ps after the port's reference register, through five delay buffers above
+# its entry's clock gate and two tree buffers below it, and the hook's delay
+# cell on the port net left it at -7.5 ps before routing in run
+# release4-hook. The buffers nearest the register are tried first, since
+# they clock the fewest other registers, each as far as SLVT, up to the first
+# that clocks more than ROUTE_PATCH_HOLD_SINKS registers and slices, so that
+# the shared tree above keeps its balance. A step stays if the endpoint's
+# hold improves, no other endpoint falls under the margin or, if it was
+# under, lower, and no corner's worst setup falls below both its value before
+# and the setup margin; otherwise it goes back.
+proc pin_hold {pin} {
+  set slack [get_property $pin slack_min]
+  if {![string is double -strict $slack]} {
+    utl::error FLW 216 "route ECO: no hold slack at [get_full_name $pin]"
+  }
+  return $slack
+}
+if {![info exists ::env(ROUTE_PATCH_HOLD_SINKS)] || ![string is integer -strict $::env(ROUTE_PATCH_HOLD_SINKS)]} {
+  utl::error FLW 221 "route ECO: ROUTE_PATCH_HOLD_SINKS is not a whole number"
+}
+# the endpoints under the hold margin: name, pin and slack (ps)
+proc hold_misses {} {
+  set misses [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
+      -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    dict set misses [get_full_name $pin] [list $pin [get_property $path slack]]
+  }
+  return $misses
+}
+# whether a step left an endpoint under the margin that was not, or one
+# that was lower than before
+proc hold_misses_worse {before} {
+  dict for {name entry} [hold_misses] {
+    if {![dict exists $before $name] || [lindex $entry 1] < [lindex [dict get $before $name] 1] - 0.05} {
+      return 1
+    }
+  }
+  return 0
+}
+set hold_endpoints [dict create]
+dict for {name entry} [hold_misses] {
+  set pin [lindex $entry 0]
+  if {![get_property $pin is_port]} {
+    dict set hold_endpoints $name $pin
+  }
+}
+set capture_steps 0
+if {[dict size $hold_endpoints]} {
+  set chains [dict create]
+  set sinks [clock_sinks clk_core]
+  set below [buffer_sinks $sinks]
+  foreach sink $sinks {
+    lassign $sink kind iterm chain
+    dict set chains [[$iterm getInst] getName] $chain
+  }
+  dict for {endpoint pin} $hold_endpoints {
+    set register [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+    if {![dict exists $chains $register]} {
+      utl::warn FLW 217 "route ECO: hold endpoint $endpoint has no clock branch from clk_core"
+      continue
+    }
+    set start [pin_hold $pin]
+    foreach cell [dict get $chains $register] {
+      while {[pin_hold $pin] < $::env(HOLD_SLACK_MARGIN)} {
+        set master [[$cell getMaster] getName]
+        if {[$cell isDoNotTouch] || ![string match BUF* $master]
+            || [llength [dict get $below $cell]] > $::env(ROUTE_PATCH_HOLD_SINKS)} break
+        set twin [vt_twin $master down]
+        if {$twin eq ""} break
+        set before [pin_hold $pin]
+        set misses [hold_misses]
+        dict unset misses $endpoint
+        set setups [worst_slacks max]
+        replace_cell [get_cells [$cell getName]] $twin
+        if {[pin_hold $pin] <= $before || [hold_misses_worse [dict set misses $endpoint [list $pin -1e9]]]
+            || [slack_worse max $setups $::env(SETUP_SLACK_MARGIN)]} {
+          replace_cell [get_cells [$cell getName]] $master
+          break
+        }
+        incr capture_steps
+        utl::info FLW 218 [format "route ECO: %s (%d sinks) from %s to %s for %s, hold %.1f to %.1f ps" \
+          [$cell getName] [llength [dict get $below $cell]] $master $twin $endpoint $before [pin_hold $pin]]
+      }
+    }
+    utl::info FLW 219 [format "route ECO: hold at %s from %.1f to %.1f ps" $endpoint $start [pin_hold $pin]]
+  }
+}
+threshold_swaps $masters
+utl::info FLW 220 "route ECO: [dict size $hold_endpoints] hold endpoints under $::env(HOLD_SLACK_MARGIN) ps, $capture_steps clock buffer steps, [slack_figures]"
 utl::info FLW 185 "route ECO: after, [slack_figures]"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay max -to [all_outputs] -group_path_count 5 -endpoint_path_count 1 -format end
