@@ -130,6 +130,37 @@ The second attempt started at 09:28 on commit 7b5b478 from the same global
 route database. It had not finished when this session's work was landed, so
 no figure of it is given here; release4's own figures stand in the README.
 
+Hold steps in the route patch stage: a trial
+--------------------------------------------
+
+The route patch stage of commit 761f29f (before it, of a working copy with
+the same code) on release4's routed database, in a scratch folder at 4
+threads, beside the detailed route below. After the clock balance (23
+steps) and the setup passes (71 swaps, setup +5.6 ps at SS), six endpoints
+were under the 10 ps margin. The new pass walks each one's clock branch from
+the register up and steps buffers one threshold down while the endpoint
+improves and the guards hold:
+
+- ``u_wb_ingress.g_entry[0].slot_q[0]`` (``mwb_slot[0]``): the leaf buffer
+  (5 sinks), the gate's root buffer and the two lowest delay buffers above
+  the gate (140 sinks each), LVT to SLVT, -31.1 to -11.6 ps; the next delay
+  buffer's step went back;
+- ``u_wb_ingress.g_entry[1].slot_q[0]``: -15.1 ps, no step kept (that
+  entry's branch is the one clocked early, and its input paths hold the
+  top's worst setup);
+- ``u_peer_ingress.g_entry[6].data_q[173]`` (scan input) 5.2 to 9.7 ps and
+  two ``u_release_merge`` registers 9.8 and 10.0 to 11.2 and 11.1 ps, four
+  steps; ``u_wb_ingress.g_entry[0].slot_q[3]`` at 21.1 ps on the flow's
+  later reading, none.
+
+After the pass: setup +5.6 ps at SS, hold -15.1 ps at SS (``g_entry[1]``)
+and +7.1 ps at FF (was +0.4 ps). On release4's database, which has no hold
+cell on ``mwb_slot[0]``'s net, this does not close hold; in release4-hook
+the detailed-route hook's ``HB4xp67`` on that net read -7.5 ps for
+``g_entry[0]`` before routing, and this pass is to take the rest. The run
+below was moved onto commit 761f29f before its route patch stage, so that
+stage is of that commit.
+
 Output hold minimums by corner
 ------------------------------
 

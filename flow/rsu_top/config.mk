@@ -124,6 +124,10 @@ export ROUTE_PATCH_CLOCK_SPREAD = 90
 # threshold down (route_eco.tcl), up to buffers that clock this many sinks;
 # in release4 the entry behind mwb_slot[0] has 140 below its clock gate
 export ROUTE_PATCH_HOLD_SINKS = 200
+# The detailed-route hook steps clock buffers to SLVT before the fill stage,
+# which needs fillers of each threshold that it meets (DPL-0050 "No fillers
+# found for SLVTN" in run release4-hook); the platform adds the RVT ones
+export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T))
 # The GDS merge streams the final DEF with the abstracts that it is given, and
 # streamed the SLVT cells of the route patch as empty stand-ins away from
 # their places (sign-off's LVS found 48 cells out of place on release2's
