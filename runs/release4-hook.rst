@@ -3,14 +3,18 @@ Run release4-hook: release4's top routed again with the routed clock balance and
 
 Run release4-hook takes run release4's top from its global-route database
 (``5_1_grt.odb``, bit for bit release4's) and runs the detailed-route stage,
-the route patch stage and the final stage again on commit 773f649, whose
-detailed-route hook balances the routed clock tree by threshold steps and
-puts delay cells in front of the hold endpoints that ``repair_timing -hold``
-leaves (``flow/rsu_top/route_clock.tcl``, ``flow/rsu_top/route_hold.tcl``).
-The slices are release4's (release2's databases). It ran in a clone outside
-the project's working folder (``/var/cache/rsu-r11``) with the same thread
-counts as ``make signoff`` (15 for the detailed route, 13 after it), beside
-this session's other work, so its times measure no clean run. Two trials on
+the route patch stage and the final stage again. Its detailed-route hook
+balances the routed clock tree by threshold steps and puts delay cells in
+front of the hold endpoints that ``repair_timing -hold`` leaves
+(``flow/rsu_top/route_clock.tcl``, ``flow/rsu_top/route_hold.tcl``). The
+first attempt ran on commit 773f649 and stopped in the hook; the last ran
+the detailed route on commit 7b5b478, whose route-stage files are those of
+commit b705c40, and was moved onto commit 761f29f before its route patch
+stage and onto b705c40 for its fill and final stages. The slices are
+release4's (release2's databases). It ran in a clone outside the project's
+working folder (``/var/cache/rsu-r11``) with the same thread counts as
+``make signoff`` (15 for the detailed route, 13 after it, 12 for sign-off),
+beside other work, so its times measure no clean run. Two trials on
 release4's databases came first; they are recorded below.
 
 Trials on release4's databases
@@ -126,9 +130,73 @@ with the SLVT libraries read before ``detailed_route``, the swap passed and a
 second ``detailed_route`` in the same session passed. Commit 7b5b478 reads
 them in the stage's PRE hook (``flow/rsu_top/drt_pre.tcl``).
 
-The second attempt started at 09:28 on commit 7b5b478 from the same global
-route database. It had not finished when this session's work was landed, so
-no figure of it is given here; release4's own figures stand in the README.
+The last attempt started at 10:57 on 2026-12-27 on commit 7b5b478 from the
+same global-route database, beside the route patch trial below, two flat
+timing runs and CI. Stage by stage:
+
+- first pass: 13,086 violations after the 0th iteration, 1,387 after the
+  1st, 0 after the 16th, as in release4; its extraction at 12:39 (about
+  1 h 42 min);
+- the hook (``drt_post.tcl``): before, setup -21.3 ps and hold -36.2 ps at
+  SS, hold -14.0 ps at FF, two slew misses, as in release4; the clock
+  balance took 23 steps (the slices' registers from +29.0 ps after the top's
+  on average); two slew buffers; ``repair_timing -hold`` and the hold cells:
+  3 endpoints left under 10 ps, an ``HB4xp67`` on ``mwb_slot[0]``'s net
+  (``net788``, two loads, -7.5 ps before routing) and one on ``net15943``;
+  215 cells added in all; the second route took 62 min 53 s to 0
+  violations, and after it setup was -20.3 ps and hold +14.1 ps at SS, hold
+  +5.2 ps at FF (FLW-0173); the stage took 2 h 55 min 24 s in all;
+- fill: stopped with ``DPL-0050`` (no fillers found for SLVTN), since the
+  hook's steps had put SLVT buffers on the rows before the fill stage for
+  the first time; commit b705c40 adds the SLVT fillers and decaps, and the
+  stage placed 136,866 fillers from the same routed database;
+- the route patch stage (commit 761f29f): before, setup -26.0 ps, hold
+  +19.2 ps at SS and +5.2 ps at FF on its own extraction; the clock balance
+  read the slices +3.6, +2.3, -2.8 and +1.4 ps from the top's registers (mean
+  +1.1 ps) and stepped one buffer to bring the top's registers into 500 to
+  590 ps (506.1 to 589.6 ps); the setup passes swapped 71 cells (166 SLVT
+  cells in all), setup +5.0 ps; the hold steps took three endpoints under
+  10 ps at FF (a scan input of ``u_peer_ingress.g_entry[6]`` from 5.2 to
+  9.7 ps, two ``u_release_merge`` registers to 11.3 and 11.1 ps) with four
+  clock buffer steps; after: setup +5.0 ps, hold +19.2 ps at SS, +9.7 ps at
+  FF;
+- route patch, fill, merge and final report: 19 min (14:15 to 14:35).
+
+Sign-off and flat timing
+------------------------
+
+``signoff run signoff/rsu_top.toml --record -j 12`` in the clone on commit
+629fd8c (14:53 to 15:42, beside flat timing): **SIGNOFF PASS**, 28 checks
+passed (lock, frozen, antenna, rebuilt, faults and record not applicable).
+``slack``: 42 of 42 items; setup +6.0 ps at SS (func), hold +20.1 ps at SS
+and +9.7 ps at FF (both modes), +16.3 ps at TT. The first sign-off of this
+database, on commit b705c40, passed ``slack`` on every timing item and
+failed it only on the pending row ``rsu_top:slack``, under which nothing
+failed any more; commit 629fd8c removes the row and the run was started
+again. Other figures: ``ir`` 2.39% (16.7 mV) against 2.5%; ``drc`` 0
+violations on 296 of 1,480 windows (148,225 markers in the 17 rules that
+stock blocks break); ``lvs``, ``routing`` (0 router violations), ``equiv``,
+``gatesim``, ``bench``, ``coverage`` (100% lines and branches) and
+``mutants`` (the two known control survivors on
+``u_release_merge.filled_q``) passed; register clock skew 77.3 ps and port
+register skew 33.2 ps at the top, clock latency 516.8 ps; power 293.2 mW;
+131,021 cells over both levels. The figures went to runs/signoff.csv.
+
+Flat timing (``scripts/flat_timing.tcl`` of commit 629fd8c, both levels on
+sign-off's extracted parasitics, four sessions at once beside sign-off):
+
+- setup +6.2 ps at SS, hold +17.1 ps (func) and +21.2 ps (shift) at SS and
+  +6.0 ps at FF: met in both modes at both corners;
+- insertion 589.6 ps (release4 608.0), skew 83.6 ps at SS and 82.7 ps at FF
+  (118.7 and 97.3); the means of the top's flip-flops and the four slices'
+  555.9, 556.7, 555.4, 550.4 and 556.2 ps at SS (late arrivals);
+- slice port budgets against the table of commit 95b941f, all met but one:
+  the ``grp_`` inputs' outside hold part at FF, -10.5 ps at
+  ``u_slice2/grp_data[129]`` (94 pins, both modes) against 0; the outputs'
+  hold parts -31.0 ps (SS) and -16.1 ps (FF) against -40 and -20, the
+  slice's 59.7 and 27.1 ps against 40 and 20; ``rst_sync_n`` 632.5 ps
+  (650), the scan ports 737.0 ps (750) and 3,440.7 ps (3,500);
+- doc/clock_arrival.rst is generated again from this run.
 
 Hold steps in the route patch stage: a trial
 --------------------------------------------

@@ -29,7 +29,7 @@ eco2-7,rsu_top,route ECO trials on route2's routed database (repair met on extra
 route3,rsu_top,"GDS on slice route6; whole sign-off run with --record: all pass but setup at three port paths, hold at five ports, slew and IR",-17.3,,-6.5,0,0,,,rsu_top-route3.rst
 signoff2,rsu_slice,whole sign-off run of route6 from build/rsu_slice on commit 1affd89: SIGNOFF PASS (29 checks),12.6,0.0,5.8,0,0,4837,,rsu_slice-route6.rst
 route4,rsu_top,detailed route on slice route6 (12 threads): 0 violations; stopped in the routed-repair hook before its database was written; figures from the flow's extraction in that session,-8.2,,0.3,0,0,,,rsu_top-route4.rst
-route7,rsu_slice,"GDS at 14 threads with the new scan budgets (53 min); whole sign-off run on commit cb898c9 with --record: SIGNOFF PASS (28 checks)",5.4,0.0,6.7,0,0,4889,33899,rsu_slice-route7.rst
+route7,rsu_slice,GDS at 14 threads with the new scan budgets (53 min); whole sign-off run on commit cb898c9 with --record: SIGNOFF PASS (28 checks),5.4,0.0,6.7,0,0,4889,33899,rsu_slice-route7.rst
 release1,rsu_slice,"make signoff in a fresh clone (14 threads, 60 min to GDS), the same netlist and views as route7; whole sign-off run on commit 6dd9d5f with --record: SIGNOFF PASS (27 checks)",5.4,0.0,6.7,0,0,4889,,release1.rst
 release1,rsu_top,"make signoff in a fresh clone, 13 threads, tree stage on commit 6dd9d5f after a stop on dcac060; whole sign-off run on 6dd9d5f with --record: SIGNOFF FAIL (21 passed; routing, drc, lvs, slack, clocks, electrical failed; ir open)",-14.5,,5.1,0,37118,6450,37295,release1.rst
 route5,rsu_top,"detailed route again on release1's global route (13 threads, commit 9eae946) with the extraction outside the router's session, then the threshold-swap ECO and GDS (d88713d); whole sign-off run with --record on d88713d: SIGNOFF FAIL (26 passed; slack failed on the stale setup row and the open output row; ir open); again on 128a71d with that row removed: SIGNOFF OPEN (26 passed; slack and ir open)",-14.5,,5.1,0,0,6450,37295,rsu_top-route5.rst
@@ -47,5 +47,5 @@ release4,rsu_top,"the same run, the top's route stage onward on commit 3a158f1 (
 trunk-slvt-trial,rsu_top,"release4's final database with the trunk's heads, legs, tails and their delay buffers stepped to SLVT (22 cells, no wire changed), flat timing only: insertion 594.6 ps, skew 104.9 ps, setup +10.7 ps, hold -35.4 ps; not committed",,,,,,,,release4.rst
 route-patch-routing-trial,rsu_top,"release4's routed database through a first version of the route patch stage of commit 773f649: 23 clock buffers stepped, 71 cells swapped for setup, 5 hold cells inserted and routed in the stage's own session; detailed_route stopped with DRT-1231 on an untouched net after 80 min, so the stage adds no cells",5.6,,-31.1,,,,,release4-hook.rst
 hook-trial,rsu_top,"the detailed-route hook of commit 773f649 on release4's first routed database in a session without a router, its second route left out: 23 clock steps (slices +29.0 to +2.6 ps from the top's registers on average, the top's registers 505.1 to 589.2 ps), 2 slew buffers, 176 cells from repair_timing -hold and 2 hold cells on the 3 endpoints that it left",,,,,,,,release4-hook.rst
-release4-hook,rsu_top,"release4's top from its global-route database on commit 773f649: first pass 5,899 s as release4's, then map::at at the hook's first threshold step (SLVT unknown to the router); started again on commit 7b5b478, not finished when recorded",,,,,,,,release4-hook.rst
+release4-hook,rsu_top,"release4's top from its global-route database: detailed route of commit 7b5b478 (first attempt on 773f649 stopped with map::at in the hook), route patch of 761f29f, fill and final of b705c40 (fill first stopped with DPL-0050 for SLVT fillers); --record on commit 629fd8c: SIGNOFF PASS (28 checks); flat: setup +6.2 ps, hold +6.0 ps (FF), insertion 589.6 ps, skew 83.6 ps; slice port budgets met but for the grp_ outside hold part at FF (-10.5 ps)",6.0,0.0,9.7,,0,6440,37188,release4-hook.rst
 route-patch-vt,rsu_top,"the route patch stage of commit 7b5b478 on release4's routed database (clock balance 23 steps, 71 setup swaps, no cell added); signoff --only slack: setup +5.8 ps, hold -30.6 ps at the two mwb_slot endpoints only; flat: insertion 589.1 ps, skew 84.1 ps, setup +6.1 ps, hold -32.7 ps at SS on mwb_slot; rst_sync_n and scan budgets met, grp_ and sum_ outside hold parts missed",5.8,0.0,-30.6,,,,,release4-hook.rst

@@ -13,16 +13,16 @@ rsu_slice,synth_cells,28215
 rsu_slice,timed_endpoints,26440
 rsu_slice,wire_length_um,207526
 rsu_top,bench_sustained_pct,100
-rsu_top,cell_area_um2,6440.2
+rsu_top,cell_area_um2,6439.69
 rsu_top,core_area_um2,140520
 rsu_top,die_area_um2,142146
 rsu_top,excepted_endpoints,602
 rsu_top,exceptions,16
-rsu_top,hold_slack_ns,-0.030315
+rsu_top,hold_slack_ns,0.009692
 rsu_top,max_delays_ns,1
 rsu_top,period_ns,1
-rsu_top,power_mw,293.155
-rsu_top,setup_slack_ns,0.006449
+rsu_top,power_mw,293.206
+rsu_top,setup_slack_ns,0.00603
 rsu_top,synth_cells,27036
 rsu_top,timed_endpoints,40446
-rsu_top,wire_length_um,617333
+rsu_top,wire_length_um,617334
