@@ -6,7 +6,7 @@ The reduce-scatter unit sums the local matrix unit's FP32 writeback and the peer
 
 The picture is the routed top of run release4-hook (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py` on its final.odb, commit b705c40): the four slices as outlines, the staging and table macros in blue, standard cells in green, the L-shaped die with its notch at the north-east. The band's west half, between the two west slices, is the most crowded part of the top (runs/release4.rst, The shared west trunk leg). The routed slice is in doc/images/rsu_slice_routed.png (run release2, whose slice databases release3 and release4 repeated bit for bit).
 
-**Release 1.0 is made. In run release4-hook the top's sign-off gives **SIGNOFF PASS**, and flat timing across both levels meets setup, hold, insertion delay and skew at SS and FF; of the slice port budgets one part is missed, the `grp_` inputs' outside hold part at FF.** Release 1.0 is run release2 (runs/release2.rst): one uninterrupted `make signoff` from a clean checkout of commit 21726b4, in 5 h 1 min, then `signoff run --release` at both levels and `make handoff` on the same databases (doc/handoff.rst, Release; its manifest is runs/release-1.0-manifest.txt). The latest full run is release4 (runs/release4.rst): `make signoff` from a clean checkout of commit b4fed01, carried on at commit 2e17b8a from the slice's route stage and at commit 3a158f1 from the top's route stage. Run release4-hook (runs/release4-hook.rst) takes release4's top again from its global-route database: the detailed-route stage of commit 7b5b478 (its route-stage files are those of commit b705c40), with the routed clock balance and the hook's hold cells; the route patch stage of commit 761f29f, with the capturing clock branches of hold endpoints stepped one threshold; the fill and final stages of commit b705c40; sign-off and flat timing on commit 629fd8c. The slices are release4's. Because these runs span several commits, neither is a release at one commit or measures a clean run's time. Figures below come from release4-hook where they name it, else from release4.
+**Release 1.0 is made. In run release4-hook the top's sign-off gives SIGNOFF PASS, and flat timing across both levels meets setup, hold, insertion delay and skew at SS and FF; of the slice port budgets one part is missed, the `grp_` inputs' outside hold part at FF.** Release 1.0 is run release2 (runs/release2.rst): one uninterrupted `make signoff` from a clean checkout of commit 21726b4, in 5 h 1 min, then `signoff run --release` at both levels and `make handoff` on the same databases (doc/handoff.rst, Release; its manifest is runs/release-1.0-manifest.txt). The latest full run is release4 (runs/release4.rst): `make signoff` from a clean checkout of commit b4fed01, carried on at commit 2e17b8a from the slice's route stage and at commit 3a158f1 from the top's route stage. Run release4-hook (runs/release4-hook.rst) takes release4's top again from its global-route database: the detailed-route stage of commit 7b5b478 (its route-stage files are those of commit b705c40), with the routed clock balance and the hook's hold cells; the route patch stage of commit 761f29f, with the capturing clock branches of hold endpoints stepped one threshold; the fill and final stages of commit b705c40; sign-off and flat timing on commit 629fd8c. The slices are release4's. Because these runs span several commits, neither is a release at one commit or measures a clean run's time. Figures below come from release4-hook where they name it, else from release4.
 
 - **rsu_slice** (release4, the same databases as release2 and release3): `signoff run signoff/rsu_slice.toml --record` gave **SIGNOFF PASS** (27 checks passed; setup +20.0 ps, hold +4.6 ps, IR 0.225%, 58.6 mW, register clock skew 41.5 ps); `--release` passed on release3 (28 passed). The clone had no locked limits beside it, so these runs marked `lock` not applicable; `signoff lock` in the project's checkout gives LOCK PASS. The slice's SDCs changed after these runs (commit 95b941f: corner-wise hold minimums at its outputs); on release4's slice they pass sign-off's `sdc`, `constrained`, `timing` and `slack` checks, and the slice's flow has not run with them.
 - **rsu_top** (release4-hook, sign-off on commit 629fd8c): `signoff run signoff/rsu_top.toml --record` gave **SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, rebuilt, faults and record not applicable): setup +6.0 ps at SS, hold +20.1 ps at SS and +9.7 ps at FF in both modes, IR 2.39% (16.7 mV) against 2.5%, DRC 0 and LVS clean, 293.2 mW. Release4's hold miss at `mwb_slot[0]` (-30.3 ps) went to the detailed-route hook's delay cell on that port net and the route patch stage's clock steps; the `rsu_top:slack` pending row is removed (commit 629fd8c), since the first sign-off of this database failed only on that row, with nothing failing under it. Release4's own top gave SIGNOFF FAIL (27 passed; slack).
