@@ -28,6 +28,7 @@ set_timing_derate -late 1.05 -net_delay
 # the staging and table macros have a typical view only
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
 
 # Port delays count from the mean clock arrival at the registers, as in the

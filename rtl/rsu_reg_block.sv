@@ -100,6 +100,10 @@ module rsu_reg_block (
   );
 
   logic window_request_q;
+  logic window_live_q;
+  logic window_write_q;
+  logic [5:0] window_address_q;
+  logic [31:0] window_wdata_q;
   logic start;
   logic is_ctrl;
   logic is_status;
@@ -181,19 +185,27 @@ module rsu_reg_block (
     end
   end
 
+  // A table access can wait in the core after its request has fallen (a
+  // register reset alone), so it keeps its own copy of the fields, and it
+  // acknowledges only if its request was seen throughout.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       core_ack_q <= 1'b0;
       window_request_q <= 1'b0;
+      window_live_q <= 1'b0;
     end else begin
       if (start & is_window) begin
         window_request_q <= 1'b1;
+        window_live_q <= 1'b1;
       end else if (start) begin
         core_ack_q <= 1'b1;
       end
+      if (!request_seen) begin
+        window_live_q <= 1'b0;
+      end
       if (window_request_q & window_done) begin
         window_request_q <= 1'b0;
-        core_ack_q <= 1'b1;
+        core_ack_q <= window_live_q & request_seen;
       end
       if (!request_seen & core_ack_q) begin
         core_ack_q <= 1'b0;
@@ -203,9 +215,17 @@ module rsu_reg_block (
 
   always_ff @(posedge clk_core) begin
     if (start) begin
+      window_write_q <= hold_write_q;
+      window_address_q <= hold_index_q[5:0];
+      window_wdata_q <= hold_wdata_q;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (start) begin
       core_rdata_q <= read_value;
     end
-    if (window_request_q & window_done & ~hold_write_q) begin
+    if (window_request_q & window_done & ~window_write_q) begin
       core_rdata_q <= window_rdata;
     end
   end
@@ -215,8 +235,8 @@ module rsu_reg_block (
   assign commit_valid = commit_valid_q;
   assign commit_slots = commit_slots_q;
   assign window_request = window_request_q;
-  assign window_write = hold_write_q;
-  assign window_address = hold_index_q[5:0];
-  assign window_wdata = hold_wdata_q;
+  assign window_write = window_write_q;
+  assign window_address = window_address_q;
+  assign window_wdata = window_wdata_q;
 
 endmodule

@@ -29,9 +29,10 @@ module rsu_release_merge (
 
   localparam int MergeDepth = 4;
 
-  // beats between the crossbar and the release register at which staged
-  // last steps stop draining; the path holds about 12 when it flows freely
-  localparam logic [6:0] ReleaseWindow = 7'd16;
+  // beats of one half between the crossbar and the release register at
+  // which staged last steps stop draining; the path holds about 12 over
+  // both halves when it flows freely
+  localparam logic [6:0] ReleaseWindow = 7'd8;
 
   logic [3:0][MergeDepth-1:0][127:0] entry_data;
   logic [1:0][MergeDepth-1:0][3:0]   entry_slot;
@@ -299,27 +300,31 @@ module rsu_release_merge (
   end
 
   // release path occupancy
-  // counted from a registered copy of the load; the count runs a cycle high,
-  // which only delays a drain
-  logic [6:0] outstanding_q;
-  logic [6:0] outstanding_next;
-  logic       room_q;
-  logic       load_q;
+  // Each half is counted on its own, because a drain's groups of a full
+  // half wait in its slices for release credits and back up into the
+  // crossbar however empty the other half is. The counts run from a
+  // registered copy of the loads, a cycle high, which only delays a drain.
+  logic [1:0][6:0] outstanding_q;
+  logic [1:0][6:0] outstanding_next;
+  logic [1:0]      unload_q;
+  logic            room_q;
 
-  assign outstanding_next = outstanding_q
-                          + 7'(release_entering[0])
-                          + 7'(release_entering[1])
-                          - 7'(load_q);
+  for (genvar h = 0; h < 2; h++) begin : g_outstanding
+    assign outstanding_next[h] = outstanding_q[h]
+                               + 7'(release_entering[h])
+                               - 7'(unload_q[h]);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding_q <= '0;
       room_q <= 1'b1;
-      load_q <= 1'b0;
+      unload_q <= '0;
     end else begin
       outstanding_q <= outstanding_next;
-      room_q <= (outstanding_next < ReleaseWindow);
-      load_q <= load;
+      room_q <= (outstanding_next[0] < ReleaseWindow) & (outstanding_next[1] < ReleaseWindow);
+      unload_q[0] <= load & ~pick;
+      unload_q[1] <= load & pick;
     end
   end
 

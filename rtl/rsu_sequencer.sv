@@ -370,8 +370,11 @@ module rsu_sequencer (
   assign load_any = |load_candidates;
   assign use_loader = loader_active_q;
   assign use_fetch = ~loader_active_q & fetch_any;
-  assign use_window = ~loader_active_q & ~fetch_any & window_request & ~window_busy_q;
-  assign use_start = ~loader_active_q & ~fetch_any & ~(window_request & ~window_busy_q) & load_any;
+  // A register access waits until no copy is waiting, so that a slot whose
+  // copy queues behind other slots' copies still takes its next schedule
+  // as it stood when the slot became free.
+  assign use_window = ~loader_active_q & ~fetch_any & ~load_any & window_request & ~window_busy_q;
+  assign use_start = ~loader_active_q & ~fetch_any & load_any;
 
   // loader order R0 R1 W0 W1 R2 R3 W2 W3: each copy write comes two cycles
   // after its read, which is when that read's word is on the macro output

@@ -59,8 +59,8 @@ reason = "four-phase request and acknowledge, each through its own two-flop rsu_
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_block.window_write*", "u_reg_block.hold_index_q*", "u_reg_block.window_wdata*"]
-reason = "hold_write_q, hold_index_q and hold_wdata_q are held on clk_reg while the request is up, and the core side reads them only once u_request_sync shows the request; synthesis names the first and last after the window_write and window_wdata outputs that they drive"
+from = ["u_reg_block.hold_write_q*", "u_reg_block.hold_index_q*", "u_reg_block.hold_wdata_q*"]
+reason = "hold_write_q, hold_index_q and hold_wdata_q load on clk_reg only while the request and the acknowledge are both low, and clk_core decodes and copies them only in the cycle that starts an access, which needs u_request_sync to show the request; when a register reset drops the request, they load again one clk_reg period later, by when u_request_sync no longer shows it, and a table access that is still waiting uses the core's copy"
 
 [[crossing]]
 scheme = "qualified"
