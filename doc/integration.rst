@@ -144,7 +144,7 @@ A core reset loses every tile in progress, including the partial sums of tiles w
 - A tile is wholly released once its ``rel_last`` beat has been transferred to the memory write path.
 - The link receive block discards the beats that it received or held before the reset.
 - The memory write path accepts a tile again from its first beat. Beats that were released before the reset are released again with the same values.
-- Software commits the schedules of the slots in use again and sets ``CTRL.ENABLE``, since the reset clears both. The next schedules remain in the table, so a commit is enough.
+- Software commits the schedules of the slots in use again and sets ``CTRL.ENABLE``, since the reset clears both. Before that commit it writes, as each slot's next schedule, the schedule of that slot's first tile not wholly released. When ``SCHED_COMMIT`` shows that commit taken, it writes the schedule of the tile after it, and commits that schedule only once ``SLOT_BUSY`` shows the slot busy or the first tile is wholly released, because a free slot takes a commit at once.
 
 A restart at the contribution boundary alone is not enough. If a slot with the schedule (local, peer 1) has taken all local beats of tile A and peer 1 has not started, no sender is in the middle of a contribution when the reset comes. The matrix unit would go on with tile B and peer 1 would send its part of tile A, and the unit would add the two and release a wrong tile without any error.
 

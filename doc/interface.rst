@@ -183,9 +183,9 @@ Peer port
 
 The link receive block sends a peer beat by raising ``peer_valid`` for one cycle, and only while it holds a credit. Each beat uses one credit. The unit returns a credit by a one-cycle pulse on ``peer_credit`` when a peer ingress entry is freed. The unit never refuses a beat that was sent with a credit.
 
-After ``rst_core_n`` deasserts, ``peer_credit`` stays low for ``CREDIT_START`` cycles at least and then gives ``PEER_CREDITS`` initial pulses on consecutive cycles, the first of them no later than cycle ``CREDIT_START + 2``. The link receive block must be out of reset and counting by cycle ``CREDIT_START``. A beat sent without a credit, or during a core reset, is lost.
+After ``rst_core_n`` deasserts, ``peer_credit`` stays low for ``CREDIT_START`` cycles at least and then gives ``PEER_CREDITS`` initial pulses on consecutive cycles, the first of them no later than cycle ``CREDIT_START + 2``. Cycle ``k`` is the ``clk_core`` cycle that begins at the ``k``-th rising edge after the deassertion. The link receive block must be out of reset and counting by cycle ``CREDIT_START``. A beat sent without a credit, or during a core reset, is lost.
 
-While ``ENABLE`` is set, a peer beat with source 0, or with a source that the active schedule of its slot does not contain, is discarded. Its credit is returned and ``STATUS.BAD_SOURCE`` is set. A local beat for a slot whose active schedule has no local step waits at the head of the writeback ingress until a core reset.
+While ``ENABLE`` is set, a peer beat with source 0, or with a source that the active schedule of its slot does not contain, is discarded. Its credit is returned and ``STATUS.BAD_SOURCE`` is set. A beat for a slot that has no active schedule, or for a free slot with a commit pending, waits at the head of the peer ingress whatever its source. A local beat for a slot whose active schedule has no local step waits at the head of the writeback ingress until a core reset.
 
 Release port
 ------------
@@ -202,9 +202,9 @@ Schedules
 
 Each slot has an active schedule of up to 16 steps. Step ``k`` names the source of the ``k``-th contribution to be added and carries a last-step flag. The first step whose flag is set ends the schedule. If no step of the 16 has its flag set, step 15 is the last.
 
-The system must keep four rules, because the beats carry no tile identity. A source appears at most once in a schedule. A source sends all 64 beats of one contribution to a slot before it sends any beat of its next contribution to that slot. A source sends to a slot beats of the tile in progress and of the tile after it only, so it sends nothing for the tile after that until the tile in progress has been released. A source sends to a slot only while the slot's active schedule names it, and a new schedule taken by a slot names every source whose beats for that slot are already staged. A beat that breaks these rules can hold the peer ingress, and the unit then stops taking peer beats until a core reset.
+The system must keep four rules, because the beats carry no tile identity. A source appears at most once in a schedule. A source sends all 64 beats of one contribution to a slot before it sends any beat of its next contribution to that slot. A source sends to a slot beats of the tile in progress (while the slot is free, the next tile that it will take) and of the tile after it only, so it sends nothing for the tile after that until the tile in progress has been released. A source sends to a slot only while the slot's active schedule names it, and a new schedule taken by a slot names every source whose beats for that slot are already staged. A beat that breaks these rules can hold the peer ingress, and the unit then stops taking peer beats until a core reset.
 
-Each slot also has a next schedule, which software writes through the table window. A write to ``SCHED_COMMIT`` marks the next schedule of each selected slot as pending. A pending slot takes its next schedule as its active schedule as soon as it is free: at once if it is free when the commit is written, else when its current tile has been released. Taking a schedule copies the next schedule into the active one, which takes up to 10 cycles, and the next schedule keeps what software last wrote. A slot that has never taken a schedule since the core reset has no active schedule. Beats for such a slot, and beats for a free slot with a commit pending, wait at the head of their ingress.
+Each slot also has a next schedule, which software writes through the table window. A write to ``SCHED_COMMIT`` marks the next schedule of each selected slot as pending. A pending slot takes its next schedule as its active schedule as soon as it is free: at once if it is free when the commit is written, else when its current tile has been released. Taking a schedule copies the next schedule into the active one, and the next schedule keeps what software last wrote. The table makes one copy at a time, lowest slot first, and each copy takes 8 cycles of the table. A table read for a step end goes ahead of a copy that has not started. A slot that has never taken a schedule since the core reset has no active schedule. Beats for such a slot, and beats for a free slot with a commit pending, wait at the head of their ingress.
 
 A slot is busy from the cycle in which the first beat of a tile is taken in turn until the cycle after the 64th release beat of that tile has been transferred, and free otherwise. Early beats that are only staged leave the slot free. A schedule write to a busy slot therefore never changes the tile in progress.
 
@@ -286,7 +286,7 @@ Registers
      - ``SCHED_COMMIT``
      - RW
      - 0x0000_0000
-     - bits 15:0; writing 1 to bit ``s`` makes slot ``s``'s next schedule pending; a read returns the pending slots
+     - bits 15:0; writing 1 to bit ``s`` makes slot ``s``'s next schedule pending and writing 0 to a bit has no effect; a read returns the pending slots
    * - 0x0010
      - ``SLOT_BUSY``
      - RO
@@ -303,11 +303,13 @@ Registers
      - undefined
      - next schedules, see below
 
+Bits outside these fields read as 0 and ignore writes.
+
 ``SCHED_NEXT`` holds four words for each slot. Slot ``s``, word ``w`` is at ``0x0100 + 16s + 4w`` and holds steps ``4w`` to ``4w+3``. Byte ``j`` of the word describes step ``4w+j``: bits 3:0 are the source and bit 4 is the last-step flag. Bits 7:5 of each byte are stored and read back but have no effect. The words are held in the schedule table SRAM, so they are undefined after power-up, and a core reset does not change them.
 
 Clearing ``ENABLE`` stops the taking of beats from the ingress heads. Beats already taken, staged beats included, are summed and released. Peer beats still arrive while ``ENABLE`` is clear and fill the peer ingress.
 
-``PEER_STALL`` counts only the cycles in which an early beat at the head of the peer ingress waits for a staging buffer. It is set when that wait exceeds ``STALL_LIMIT`` cycles, within two further cycles.
+``PEER_STALL`` counts only the cycles in which an early beat at the head of the peer ingress waits for a staging buffer. It is set when that wait exceeds ``STALL_LIMIT`` cycles, within two further cycles. It is set again in every cycle while that wait goes on. A cycle with ``ENABLE`` clear ends the wait, and the next wait counts from 0.
 
 Resets
 ------
@@ -329,11 +331,11 @@ Both resets are asserted asynchronously and deasserted synchronously inside the 
 
 The SRAM contents (accumulators, staging data and the schedule table) are not cleared by either reset.
 
-Every core-domain register has a synchronous reset from a registered copy of the synchronised reset, the same copy that the slices receive, so the whole core domain enters and leaves reset on the same edge. The outputs therefore follow a reset at the second ``clk_core`` rising edge after ``rst_core_n`` asserts. From that edge until the core domain leaves reset, ``mwb_ready``, ``rel_valid`` and ``peer_credit`` are low, and the register port gives no new acknowledge. An acknowledge that the core gave before that edge can still reach ``reg_ack`` within three ``clk_reg`` cycles, because it crosses through a synchroniser that the core reset cannot reach at once. Its access was carried out before the reset. A transfer at the first two edges is lost with the tile in progress, except a tile's 64th release beat taken at the first edge, which completes its tile. Every tile in progress is lost. After the reset the matrix unit and every peer restart with the first tile that was not wholly released, and resend all of its contributions (see the integration notes).
+Every core-domain register has a synchronous reset from a registered copy of the synchronised reset, the same copy that the slices receive, so the whole core domain enters and leaves reset on the same edge. The outputs therefore follow a reset at the second ``clk_core`` rising edge after ``rst_core_n`` asserts. From that edge until the core domain leaves reset, ``mwb_ready``, ``rel_valid`` and ``peer_credit`` are low, and the register port gives no new acknowledge. An acknowledge that the core gave before that edge can still reach ``reg_ack`` within three ``clk_reg`` cycles, because it crosses through a synchroniser that the core reset cannot reach at once. Its access was carried out before the reset. A transfer at the first two edges is lost with the tile in progress, except a tile's 64th release beat transferred at either of the first two edges, which completes its tile. Every tile in progress is lost. After the reset the matrix unit and every peer restart with the first tile that was not wholly released, and resend all of its contributions (see the integration notes).
 
 A register access waiting when ``rst_core_n`` asserts, or raised during it, is carried out after the core reset ends and is then acknowledged. An access whose acknowledge the core had already given can be carried out a second time after the reset. Because the reset has cleared the registers first, the result is that of one access.
 
-``rst_reg_n`` alone drops ``reg_ack`` and abandons the access in progress, which may or may not have taken effect. The core domain and its traffic are not disturbed. A request may be raised in the first ``clk_reg`` cycle after ``rst_reg_n`` deasserts. It is taken within three ``clk_reg`` cycles and is carried out once.
+``rst_reg_n`` alone drops ``reg_ack`` and abandons the access in progress, which may or may not have taken effect. The core domain and its traffic are not disturbed. A request may be raised at any time after ``rst_reg_n`` deasserts. It is taken within three ``clk_reg`` cycles and is carried out once.
 
 Scan
 ----

@@ -179,7 +179,7 @@ The slice contains:
 - a dispatch stage that chooses the next group, checks it against the writes in flight and reserves its bank cycle
 - two banks, each of four 256x64 macros side by side with a two-entry write queue, where reads go before queued writes
 - ``LANES`` FP32 adder lanes in four stages
-- round-to-nearest-even to BF16 and the ``sum_`` register, with release credits reserved at dispatch
+- round-to-nearest-even to BF16, an eight-entry release FIFO and the ``sum_`` register, with FIFO entries reserved at dispatch
 
 The dispatch stage compares the bank and word of the group that it is about to send with the writes still in flight between E3 and E9 and with the writes queued at both banks, and holds the group while any of them match. This keeps two steps of one slot on the same row in step order, because the next step of a slot can start while the previous step's writes are still in the pipeline.
 
@@ -213,17 +213,20 @@ A writeback beat that meets no contention passes these stations, each an edge of
      - adder stages
      - slice, between the banks
    * - E9
-     - write register, or the ``sum_`` register for a last step
+     - write register
      - slice
    * - E10
-     - bank write
+     - bank write, or the release FIFO entry for a last step
+     - slice
+   * - E11
+     - ``sum_`` register, for a last step
      - slice
 
 Acceptance to bank write takes 10 cycles against the limit of 11, which the matrix unit's writeback credits set. The far slices get no extra station, because the crossbar register is at the middle of the band and the longest path from it to a slice input register is about 145 um of wire (see Floorplan), which fits in one cycle.
 
 The bank read of a group is at E3 and its write at E10, seven cycles apart. Because the distance is odd, a stream whose successive groups alternate banks reads one bank in the cycles in which the other is written, and does not meet its own writes. A read and a write from different streams that do meet on one bank are resolved by the write queue, and the read goes first.
 
-``LANES`` is 8. Below 8 lanes a group needs two passes through the adders, which halves the peak, moves the bank write to E11 and makes the read-to-write distance even. The RTL keeps ``LANES`` as a parameter with the two-pass scheme so that the first synthesis can be counted at 8 and at 6. The design is built and signed off at 8.
+``LANES`` is 8. Below 8 lanes a group needs two passes through the adders, which halves the peak, moves the write register to E10, the bank write and the release FIFO entry to E11 and the ``sum_`` register to E12, and makes the read-to-write distance even. The RTL keeps ``LANES`` as a parameter with the two-pass scheme so that the first synthesis can be counted at 8 and at 6. The design is built and signed off at 8.
 
 Memories
 --------
@@ -306,7 +309,7 @@ On a two-way schedule, each tile passes in 64 cycles with one beat a cycle at ea
 
 The sustained rate must be at least 75% of peak. It is measured on a two-way schedule in rank order, the same order for every tile, run once local-first and once peer-first. Two effects can take it below the peak:
 
-- A beat needs both slices of its half in the same cycle. When the writeback head and the peer head name the same half, the younger beat waits. If each contribution is sent in row order with alternating halves, the two streams fall into opposite phases after one such conflict and then run at the peak. With the halves in random, independent order, half of the cycles carry one beat, which bounds the rate at 75% of peak before any other loss.
+- A beat needs both slices of its half in the same cycle. When the writeback head and the peer head name the same half, the beat that waited at the last such conflict goes first. If each contribution is sent in row order with alternating halves, the two streams fall into opposite phases after one such conflict and then run at the peak. With the halves in random, independent order, half of the cycles carry one beat, which bounds the rate at 75% of peak before any other loss.
 - In a slice, the first step's writes and the last step's reads can meet on one bank. The write then waits in the bank's write queue for the bank's next idle cycle. With rows in order, each bank is busy in at most two cycles of every four, so the queue does not fill.
 
 The sustained workload therefore sends each contribution in row order with alternating halves, and the runs with random beat order check results only. Each workload run prints its measured rate, and the README lists both.
@@ -332,13 +335,13 @@ The two clocks are asynchronous, and their frequencies in each mode are given in
 Resets
 ------
 
-Each clock has one ``rsu_reset_sync``, which asserts its output as soon as the reset port is asserted and releases it on the second clock edge after the port deasserts. The synchronised core reset is the synchronous reset of the top's core logic, and one register later it reaches the slices as ``rst_sync_n``. The effects of each reset at the ports are given in Interface, Resets. Data registers have no reset.
+Each clock has one ``rsu_reset_sync``, which asserts its output as soon as the reset port is asserted and releases it on the second clock edge after the port deasserts. The synchronised core reset is registered once as ``rst_sync_n``, the synchronous reset of the core logic in the top and in the slices. The effects of each reset at the ports are given in Interface, Resets. Data registers have no reset.
 
-After ``rst_core_n`` deasserts, the top's core logic leaves reset after two cycles and the slices after three. The initial peer credits follow after ``CREDIT_START`` cycles (Interface, Parameters), which leaves the link receive block that many cycles to synchronise and distribute its reset.
+After ``rst_core_n`` deasserts, the whole core domain leaves reset after three cycles. The initial peer credits follow after ``CREDIT_START`` cycles (Interface, Parameters), which leaves the link receive block that many cycles to synchronise and distribute its reset.
 
 The minimum length of each reset is set by the crossing, not by the domain that it resets:
 
-- Within its domain a reset of any length clears the logic, because the synchroniser holds its output low for two edges after the port deasserts, and the slices see ``rst_sync_n`` low for two edges one cycle later.
+- Within its domain a reset of any length clears the logic, because the synchroniser holds its output low for two edges after the port deasserts, and the core domain sees ``rst_sync_n`` low for two edges one cycle later.
 - A core reset clears the core side's acknowledge. The ``clk_reg`` side sees that level through its two-flop synchroniser within three ``clk_reg`` cycles, 12 ns, so the core reset must last at least that long for the register side to observe it.
 - A register reset needs one ``clk_reg`` edge, up to 4 ns, to clear the ``clk_reg`` side's request, and the core sees the fall within three ``clk_core`` cycles, 7 ns in all.
 
