@@ -137,7 +137,7 @@ The proposed change to the writeback ingress, the peer ingress and the release o
      - ``+test=backpressure`` (held outputs, no beat lost or repeated, ``rel_last`` on the 64th beat only). New bench case needed: after three or more stalled cycles in the middle of a tile's release, ``rel_valid`` must stay high in the two cycles after ``rel_ready`` rises
    * - 3
      - ``rst_core_n`` is asserted in cycle 0 in the middle of a transfer on each of the three interfaces.
-     - ``rst_sync_n`` falls at edge 1 and every core register resets at edge 2, as before. A writeback push at edge 1 is kept until edge 2. One at edge 2 is seen by the sender, written into an entry and dropped with ``fill_q`` 0, and ``mwb_ready`` is low from edge 2. ``ready_q`` stays 0 until the first edge with ``rst_sync_n`` high, so no writeback entry is clocked during the reset. A peer beat at edge 2 is lost with ``fill_q`` 0, and entry 0 is clocked in every cycle of the reset, which does no harm. ``out_valid_q``, ``out_fill_q`` and both pointers reset at edge 2, so ``rel_valid`` and ``rel_last`` are low from edge 2. A 64th release beat taken at edge 1 sets ``tile_done``, and one taken at edge 2 is lost with its tile. This matches Interface, Resets.
+     - ``rst_sync_n`` falls at edge 1 and every core register resets at edge 2, as before. A writeback push at edge 1 is kept until edge 2. One at edge 2 is seen by the sender, written into an entry and dropped with ``fill_q`` 0, and ``mwb_ready`` is low from edge 2. ``ready_q`` stays 0 until the first edge with ``rst_sync_n`` high, so no writeback entry is clocked during the reset. A peer beat at edge 2 is lost with ``fill_q`` 0, and entry 0 is clocked in every cycle of the reset, which does no harm. ``out_valid_q``, ``out_fill_q`` and both pointers reset at edge 2, so ``rel_valid`` and ``rel_last`` are low from edge 2. A 64th release beat taken at edge 1 sets ``tile_done``. One taken at edge 2 is transferred, so its tile is wholly released, while its ``tile_done`` is cleared with the rest of the core state. This matches Interface, Resets.
      - none
      - ``+test=core_reset`` (mid-traffic resets, the 64th beat on the first and on the second edge, an access in the first cycle after the reset), ``+test=reset_min``
    * - 4
@@ -157,7 +157,7 @@ The proposed change to the writeback ingress, the peer ingress and the release o
      - ``make four-state``. New bench case needed: the same run with the data and tag inputs of ``mwb_`` and ``peer_`` driven unknown while their valid is low
    * - 7
      - ``release_room`` and ``outstanding_q`` with a second beat of buffering after the load.
-     - The count still runs from the crossbar to the load into the output stage and falls on ``load_q``. During a stall the queue takes one more beat than the old register, so the count falls by at most one more beat before it stops. This gives the slices one more beat of room, and ``ReleaseWindow`` still bounds the beats before the output stage. In free flow the queue holds one beat, as the register did. Sound. The comment that ``load_q`` keeps ``rel_ready`` off the counter no longer applies, and ``load_q`` can stay because the count runs a cycle high only on the safe side.
+     - The count still runs from the crossbar to the load into the output stage and falls on ``unload_q``. During a stall the queue takes one more beat than the old register, so the count falls by at most one more beat before it stops. This gives the slices one more beat of room, and ``ReleaseWindow`` still bounds the beats before the output stage. In free flow the queue holds one beat, as the register did. Sound. The comment that ``unload_q`` keeps ``rel_ready`` off the counter no longer applies, and ``unload_q`` can stay because the count runs a cycle high only on the safe side.
      - none
      - ``+test=backpressure``, ``+test=order`` (staged last steps drain under release stalls)
    * - 8

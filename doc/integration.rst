@@ -6,7 +6,7 @@ Schooner-RSU is placed beside a matrix cluster. The matrix unit's writeback ente
 Schedules
 ---------
 
-Software writes a slot's schedule only through its next schedule and ``SCHED_COMMIT`` (Interface, Schedules). It does not need to know whether the slot is busy, because a committed schedule is taken when the slot becomes free. The table words are undefined after power-up, so all four words of each slot in use are written before that slot's first commit. A source appears at most once in a schedule.
+Software writes a slot's schedule only through its next schedule and ``SCHED_COMMIT`` (Interface, Schedules). A busy slot takes a committed schedule when its tile has been released, and a free slot takes it at once, so software commits the schedule of a slot's next tile only once ``SLOT_BUSY`` shows the slot busy with the tile before it, or that tile has been wholly released. The table words are undefined after power-up, so all four words of each slot in use are written before that slot's first commit. A source appears at most once in a schedule.
 
 At bring-up, software writes the next schedules, commits them and then sets ``CTRL.ENABLE``. Beats that arrive before that wait at the ingress heads, and peer beats fill the peer ingress.
 

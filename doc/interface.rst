@@ -204,7 +204,7 @@ Each slot has an active schedule of up to 16 steps. Step ``k`` names the source 
 
 The system must keep four rules, because the beats carry no tile identity. A source appears at most once in a schedule. A source sends all 64 beats of one contribution to a slot before it sends any beat of its next contribution to that slot. A source sends to a slot beats of the tile in progress (while the slot is free, the next tile that it will take) and of the tile after it only, so it sends nothing for the tile after that until the tile in progress has been released. A source sends to a slot only while the slot's active schedule names it, and a new schedule taken by a slot names every source whose beats for that slot are already staged. A beat that breaks these rules can hold the peer ingress, and the unit then stops taking peer beats until a core reset.
 
-Each slot also has a next schedule, which software writes through the table window. A write to ``SCHED_COMMIT`` marks the next schedule of each selected slot as pending. A pending slot takes its next schedule as its active schedule as soon as it is free: at once if it is free when the commit is written, else when its current tile has been released. Taking a schedule copies the next schedule into the active one, and the next schedule keeps what software last wrote. The table makes one copy at a time, lowest slot first, and each copy takes 8 cycles of the table. A table read for a step end goes ahead of a copy that has not started. A slot that has never taken a schedule since the core reset has no active schedule. Beats for such a slot, and beats for a free slot with a commit pending, wait at the head of their ingress.
+Each slot also has a next schedule, which software writes through the table window. A write to ``SCHED_COMMIT`` marks the next schedule of each selected slot as pending. A pending slot takes its next schedule as its active schedule as soon as it is free: at once if it is free when the commit is written, else when its current tile has been released. Taking a schedule copies the next schedule into the active one, and the next schedule keeps what software last wrote. The table makes one copy at a time, lowest slot first, and each copy takes 8 cycles of the table. A table read for a step end goes ahead of a copy that has not started. A register access to ``SCHED_NEXT`` waits while any slot has a copy waiting or in progress, and behind table reads for step ends, so a later write to the next schedule has effect only through a later commit. A slot that has never taken a schedule since the core reset has no active schedule. Beats for such a slot, and beats for a free slot with a commit pending, wait at the head of their ingress.
 
 A slot is busy from the cycle in which the first beat of a tile is taken in turn until the cycle after the 64th release beat of that tile has been transferred, and free otherwise. Early beats that are only staged leave the slot free. A schedule write to a busy slot therefore never changes the tile in progress.
 

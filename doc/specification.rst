@@ -87,7 +87,7 @@ Beats are taken in turn as Interface, Steps describes. An in-turn beat goes to t
      - no
      - rounded to BF16
 
-A peer beat that is early is written to a staging buffer. The buffer's tag holds the slot, the source and the slot's generation, so a beat that arrives while its slot is still releasing the previous tile is kept for the next one. When the slot reaches a staged step, the staged beats drain to the crossbar ahead of new peer beats of that slot. A staged drain that ends a tile is started only when the release merge has room for its groups, so that its release does not back up into the crossbar and hold the writeback.
+A peer beat that is early is written to a staging buffer. The buffer's tag holds the slot, the source and the slot's generation, so a beat that arrives while its slot is still releasing the previous tile is kept for the next one. When the slot reaches a staged step, the staged beats drain to the crossbar ahead of new peer beats of that slot. A staged drain that ends a tile is started only when the release merge has room for its groups in each half, so that its release does not back up into the crossbar and hold the writeback. The merge counts the release-bound beats between the crossbar and its release queue for each half, and the drain starts only while each count is below 8.
 
 Release merge
 ~~~~~~~~~~~~~
@@ -253,7 +253,7 @@ Memories
      - 8.36 x 42.00
      - 1
      - schedule table
-     - ``{0, slot, copy, word}``
+     - ``{0, copy, slot, word}``
 
 Each macro type sits behind a wrapper. The PDK gives these macros a typical view only, so the SDC derates them by 10%, and the timing and power figures that rest on them are estimates. The project has its own simulation models of the three macros, because the PDK's model of the 1R1W macro has the wrong ports and its 1RW models merge a write into the old word.
 
@@ -270,9 +270,9 @@ The four 128x64 macros side by side make one 256-bit word, which holds one BF16 
 Schedule table
 ~~~~~~~~~~~~~~
 
-Software sees an active and a next schedule for each slot (Interface, Schedules), each of four 32-bit words. The table holds both copies. The word address is ``{slot, copy, word}`` in bits 6:0, with copy 0 the active schedule and copy 1 the next, and bit 7 is always 0. The table therefore uses 128 of its 256 words.
+Software sees an active and a next schedule for each slot (Interface, Schedules), each of four 32-bit words. The table holds both copies. The word address is ``{copy, slot, word}`` in bits 6:0, with copy 0 the next schedule and copy 1 the active one, and bit 7 is always 0. The table therefore uses 128 of its 256 words.
 
-The ``SCHED_NEXT`` window reads and writes copy 1 only. When a pending slot is free, the sequencer copies its four copy-1 words into copy 0 and loads the slot's first two sources from them, and a register access to the table waits while the copy is in progress. Copy 1 keeps its contents, so ``SCHED_NEXT`` reads back what software last wrote, and a core reset leaves the next schedules in place for the next commit.
+The ``SCHED_NEXT`` window reads and writes copy 0 only. When a pending slot is free, the sequencer copies its four copy-0 words into copy 1 and loads the slot's first two sources from them. A register access to the table waits while any slot has a copy waiting or in progress, so that a slot whose copy queues behind other slots' copies still takes its next schedule as it stood when the slot became free. Copy 0 keeps its contents, so ``SCHED_NEXT`` reads back what software last wrote, and a core reset leaves the next schedules in place for the next commit.
 
 Throughput
 ----------
