@@ -38,6 +38,13 @@ lef = "$slice_views/rsu_slice.lef"
 gds = "build/rsu_slice/final.gds"
 lib = { slow = "$slice_views/rsu_slice_WC.lib", typical = "$slice_views/rsu_slice_TC.lib", fast = "$slice_views/rsu_slice_BC.lib" }
 
+# bench runs beyond the bench's twelve, for coverage and mutants; make test
+# judges them as well, since a release does not count an extra bench
+[[extra_bench]]
+top = "rsu_tb"
+files = ["tb/rsu_fp_pkg.sv", "tb/rsu_tb_pkg.sv", "tb/rsu_tb.sv"]
+plusargs = ["+test=commit_rewrite", "+test=reg_reset_window", "+test=drain_room"]
+
 # register port
 [[allow]]
 what = "unread_input"

@@ -190,6 +190,7 @@ module rsu_tb;
   int early_pct = 50;
   bit rel_block = 0;
   bit peer_oldest_first = 0;
+  bit mwb_interleave = 0;
   bit send_unscheduled = 0;
   bit stall_expected = 0;
   bit bubble_check = 0;
@@ -372,6 +373,17 @@ module rsu_tb;
       end
     end
     return 1;
+  endfunction
+
+  // the matrix unit may interleave its contributions to different slots
+  function automatic rsu_tile mwb_next_tile();
+    rsu_tile tile;
+    if (!mwb_interleave) return mwb_queue[0];
+    foreach (mwb_queue[index]) begin
+      tile = mwb_queue[index];
+      if (tile.sent[tile.local_step] < tile.send_limit[tile.local_step]) return tile;
+    end
+    return mwb_queue[0];
   endfunction
 
   // next peer beat
@@ -661,7 +673,14 @@ module rsu_tb;
         mwb_tile.sent[mwb_tile.local_step]++;
         mwb_transfers++;
         last_progress = cycle;
-        if (mwb_tile.sent[mwb_tile.local_step] == BEATS) void'(mwb_queue.pop_front());
+        if (mwb_tile.sent[mwb_tile.local_step] == BEATS) begin
+          for (int index = 0; index < mwb_queue.size(); index++) begin
+            if (mwb_queue[index] == mwb_tile) begin
+              mwb_queue.delete(index);
+              break;
+            end
+          end
+        end
         mwb_tile = null;
         mwb_valid = 1'b0;
       end
@@ -723,7 +742,7 @@ module rsu_tb;
 
       // writeback beat, held until taken
       if (!mwb_valid && mwb_queue.size() > 0 && !random.chance(mwb_gap_pct)) begin
-        tile = mwb_queue[0];
+        tile = mwb_next_tile();
         step = tile.local_step;
         if (tile.sent[step] < tile.send_limit[step]) begin
           beat = tile.order[step][tile.sent[step]];
@@ -899,11 +918,12 @@ module rsu_tb;
   bit [31:0] table_word[SLOTS][4];
   bit table_written[SLOTS][4];
 
-  task automatic program_slot(input int slot, input int steps, input bit [63:0] code, input bit no_last = 0);
+  task automatic program_slot(input int slot, input int steps, input bit [63:0] code, input bit no_last = 0,
+                              input bit all_words = 0);
     bit [7:0] entry;
     bit [31:0] word;
     int words;
-    words = no_last ? 4 : (steps + 3) / 4;
+    words = (no_last || all_words) ? 4 : (steps + 3) / 4;
     for (int index = 0; index < words; index++) begin
       for (int byte_index = 0; byte_index < 4; byte_index++) begin
         int step = 4 * index + byte_index;
@@ -1055,8 +1075,9 @@ module rsu_tb;
     return code;
   endfunction
 
-  task automatic program_and_record(input int slot, input int steps, input bit [63:0] code, input bit no_last = 0);
-    program_slot(slot, steps, code, no_last);
+  task automatic program_and_record(input int slot, input int steps, input bit [63:0] code, input bit no_last = 0,
+                                    input bit all_words = 0);
+    program_slot(slot, steps, code, no_last, all_words);
     slot_code[slot] = code;
     slot_steps[slot] = steps;
   endtask
@@ -1971,6 +1992,251 @@ module rsu_tb;
     finish_test();
   endtask
 
+  // schedule rewrites behind a commit
+
+  // local beats between two peers, so that a rotation moves every step
+  function automatic bit [63:0] three_step_code(int slot);
+    return {52'h0, 4'(1 + (slot + 7) % 15), 4'h0, 4'(1 + slot % 15)};
+  endfunction
+
+  function automatic bit [63:0] rotate_code(bit [63:0] code, int steps);
+    bit [63:0] rotated = '0;
+    for (int step = 0; step < steps; step++) rotated[4*step +: 4] = code[4*((step + 1) % steps) +: 4];
+    return rotated;
+  endfunction
+
+  task automatic test_commit_rewrite();
+    string case_name;
+    rsu_tile first;
+    rsu_tile second;
+    rsu_tile ending[SLOTS];
+    bit [63:0] committed;
+    bit [63:0] rotated;
+
+    if (!$value$plusargs("case=%s", case_name)) case_name = "both";
+    standard_start(0);
+    for (int slot = 0; slot < SLOTS; slot++) program_and_record(slot, 3, three_step_code(slot), 0, 1);
+    set_enable(1);
+    early_pct = 0;
+    committed = slot_code[15];
+    rotated = rotate_code(committed, 3);
+
+    // every slot free at the commit, slot 15 rewritten for its second tile
+    // right behind it; the first tile keeps the committed order
+    if (case_name != "busy") begin
+      commit_programmed(SLOTS);
+      program_slot(15, 3, rotated, 0, 1);
+      first = add_tile(15, 3, committed, DATA_RANDOM);
+      order_sensitive(first, rotated);
+      wait_tile(first);
+      commit(16'h8000);
+      second = add_tile(15, 3, rotated, DATA_RANDOM);
+      order_sensitive(second, committed);
+      wait_tile(second);
+      $display("commit_rewrite: free slots, %s, then %s after its own commit", first.describe(), second.describe());
+    end
+
+    // sixteen busy slots with a commit pending each, whose last release
+    // beats are held and then leave in slot order within a few cycles
+    if (case_name != "free") begin
+      for (int slot = 0; slot < SLOTS; slot++) program_and_record(slot, 1, 64'(1 + slot % 15), 0, 1);
+      commit_programmed(SLOTS);
+      wait_core_cycles(300);
+      peer_oldest_first = 1;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        ending[slot] = add_tile(slot, 1, slot_code[slot], DATA_RANDOM);
+        ending[slot].ascending = 1;
+        ending[slot].restart_traffic(random);
+        ending[slot].send_limit[0] = BEATS - 1;
+      end
+      foreach (ending[slot]) while (ending[slot].release_count < BEATS - 1) wait_core_cycles(1);
+      reg_expect(REG_SLOT_BUSY, 32'h0000_FFFF, "every slot busy before its last beat");
+      program_and_record(15, 3, committed, 0, 1);
+      commit(16'hFFFF);
+      reg_expect(REG_SCHED_COMMIT, 32'h0000_FFFF, "commits pending on the busy slots");
+
+      // every last beat is of half 1, so they leave in the order sent
+      rel_block = 1;
+      foreach (ending[slot]) ending[slot].send_limit[0] = BEATS;
+      foreach (ending[slot]) wait_sent(ending[slot], 0, BEATS);
+      wait_core_cycles(200);
+      rel_block = 0;
+      while (!ending[15].done) @(negedge clk_core);
+      program_slot(15, 3, rotated, 0, 1);
+      $display("commit_rewrite: busy slots, slots 0 and 15 free at cycles %0d and %0d, slot 15 rewritten by cycle %0d",
+               ending[0].done_cycle, ending[15].done_cycle, cycle);
+      second = add_tile(15, 3, committed, DATA_RANDOM);
+      order_sensitive(second, rotated);
+      wait_tile(second);
+    end
+    finish_test();
+  endtask
+
+  // A register reset while a table write waits behind the schedule copies,
+  // with other fields driven on the idle port during the reset. Only the
+  // abandoned word may change, and a read raised at once after the reset
+  // must be carried out.
+  localparam int WINDOW_TRIALS = 48;
+
+  task automatic test_reg_reset_window();
+    bit [31:0] known[SLOTS][4];
+    bit [31:0] limit;
+    bit [31:0] written;
+    bit [31:0] stray;
+    bit [31:0] value;
+    bit [15:0] target;
+    bit [15:0] stray_address;
+    real offset_ns;
+    int changed = 0;
+
+    // the register clock drifts across the core clock, so that the
+    // synchronisers see another phase in each trial
+    reg_period_ns = 4.014;
+    standard_start(0);
+    target = REG_SCHED_NEXT + 16'(16 * 1 + 4 * 3);
+    stray_address = REG_SCHED_NEXT + 16'(16 * 6 + 4 * 1);
+    limit = 32'h0000_0A5C;
+    stall_limit = limit;
+    reg_write(REG_STALL_LIMIT, limit);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int index = 0; index < 4; index++) begin
+        known[slot][index] = random.next32();
+        reg_write(REG_SCHED_NEXT + 16'(16 * slot + 4 * index), known[slot][index]);
+      end
+    end
+    set_enable(1);
+
+    for (int trial = 0; trial < WINDOW_TRIALS; trial++) begin
+      // the write is raised while the copies of the commit run, and the
+      // reset falls 3 to 10 ns after it
+      offset_ns = 3.0 + 7.0 * real'(trial / 4) / real'(WINDOW_TRIALS / 4 - 1);
+      written = random.next32();
+      stray = random.next32();
+      commit(16'hFFFF);
+      repeat (trial % 4) @(negedge clk_reg);
+      fork
+        begin
+          bit [31:0] unused;
+          bit completed;
+          reg_access(1'b1, target, written, unused, completed);
+        end
+      join_none
+      wait (reg_req === 1'b1);
+      #(offset_ns);
+      rst_reg_n = 1'b0;
+      #1.0;
+      reg_we = 1'b1;
+      reg_addr = stray_address;
+      reg_wdata = stray;
+      #19.0;
+      rst_reg_n = 1'b1;
+
+      reg_read(REG_STALL_LIMIT, value, 1);
+      if (value !== limit) begin
+        error($sformatf("reg_reset_window trial %0d: STALL_LIMIT read in the first register cycle after the reset returns %08h, expected %08h",
+                        trial, value, limit));
+      end
+
+      // every word keeps its value, the abandoned one may hold the write
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        for (int index = 0; index < 4; index++) begin
+          reg_read(REG_SCHED_NEXT + 16'(16 * slot + 4 * index), value);
+          if (value === known[slot][index]) continue;
+          if (REG_SCHED_NEXT + 16'(16 * slot + 4 * index) == target && value === written) begin
+            changed++;
+          end else begin
+            error($sformatf("reg_reset_window trial %0d, reset %0.2f ns after the request: slot %0d word %0d reads %08h, expected %08h%s",
+                            trial, offset_ns, slot, index, value, known[slot][index],
+                            value === stray ? " (the data on the idle port during the reset)" : ""));
+          end
+          known[slot][index] = value;
+        end
+      end
+      reg_expect(REG_STALL_LIMIT, limit, $sformatf("reg_reset_window trial %0d", trial));
+    end
+    $display("reg_reset_window: the abandoned write took effect in %0d of %0d trials", changed, WINDOW_TRIALS);
+    finish_test();
+  endtask
+
+  // With the release port stopped, a staged drain that ends a tile must wait
+  // for room in the release merge and leave the writeback moving.
+  task automatic drain_room_round(input int half);
+    rsu_tile filler;
+    rsu_tile staged;
+    rsu_tile behind;
+    int position;
+    longint start;
+    longint last_taken;
+    int taken;
+
+    rel_block = 1;
+    wait_core_cycles(4);
+    filler = add_tile(0, 1, 64'h0, DATA_RANDOM);
+    staged = add_tile(1, 2, 64'h30, DATA_RANDOM);
+    behind = add_tile(2, 2, 64'h40, DATA_RANDOM);
+
+    // the filler's first eight beats are all of one half
+    position = 0;
+    for (int row = half; row < BEATS; row += 2) begin
+      filler.order[0][position] = row;
+      position++;
+    end
+    for (int row = 1 - half; row < BEATS; row += 2) begin
+      filler.order[0][position] = row;
+      position++;
+    end
+    filler.send_limit[0] = 8;
+    staged.send_limit[0] = 0;
+    staged.force_early[1] = 1;
+    behind.send_limit[0] = 0;
+    behind.send_limit[1] = 0;
+
+    wait_sent(filler, 0, 8);
+    wait_left(staged, 1, BEATS);
+    staged.send_limit[0] = BEATS;
+    wait_sent(staged, 0, BEATS);
+
+    // a first step that only writes the banks
+    behind.send_limit[0] = BEATS;
+    start = cycle;
+    last_taken = cycle;
+    taken = 0;
+    while (behind.sent[0] < BEATS && cycle - start < 1500) begin
+      wait_core_cycles(1);
+      if (behind.sent[0] != taken) begin
+        taken = behind.sent[0];
+        last_taken = cycle;
+      end
+    end
+    if (behind.sent[0] < BEATS) begin
+      error($sformatf("drain_room half %0d: the writeback took %0d of slot 2's 64 beats in 1500 cycles, none in the last %0d (mwb_ready %0b)",
+                      half, behind.sent[0], cycle - last_taken, mwb_ready));
+    end else begin
+      $display("drain_room half %0d: slot 2's 64 beats taken in %0d cycles with the release stopped", half, cycle - start);
+    end
+
+    rel_block = 0;
+    filler.send_limit[0] = BEATS;
+    behind.send_limit[1] = BEATS;
+    wait_tile(filler);
+    wait_tile(staged);
+    wait_tile(behind);
+  endtask
+
+  task automatic test_drain_room();
+    standard_start(0);
+    program_and_record(0, 1, 64'h0);
+    program_and_record(1, 2, 64'h30);
+    program_and_record(2, 2, 64'h40);
+    commit_programmed(3);
+    set_enable(1);
+    early_pct = 0;
+    mwb_interleave = 1;
+    drain_room_round(1);
+    drain_room_round(0);
+    finish_test();
+  endtask
+
   // run selection and watchdog
 
   initial begin
@@ -1980,7 +2246,7 @@ module rsu_tb;
     for (int index = 0; index < test_name.len(); index++) name_hash = (name_hash ^ 64'(test_name[index])) * 64'h100_0000_01B3;
     random = new(name_hash ^ 64'(seed));
     model_core_reset();
-    watchdog_ns = (test_name == "reset_min") ? 400000.0 : 200000.0;
+    watchdog_ns = (test_name == "reset_min" || test_name == "reg_reset_window") ? 400000.0 : 200000.0;
     fork
       begin
         #(watchdog_ns);
@@ -1999,6 +2265,9 @@ module rsu_tb;
       "reset_min": test_reset_min();
       "workload": test_workload();
       "random": test_random();
+      "commit_rewrite": test_commit_rewrite();
+      "reg_reset_window": test_reg_reset_window();
+      "drain_room": test_drain_room();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
   end
