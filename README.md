@@ -2,50 +2,52 @@
 
 The reduce-scatter unit sums the local matrix unit's FP32 writeback and the peers' BF16 contributions to each 32x32 output tile that this rank owns, in the order that the tile's schedule gives, and releases the finished tile in BF16. It is built in ASAP7 for 1.0 GHz at the slow corner as a top level, `rsu_top`, with four copies of the hardened accumulation slice `rsu_slice` and 37 SRAM macros (32 banks of 256x64 in the slices, four 128x64 staging macros and one 256x32 schedule table at the top).
 
-![Routed top of run release4-hook: four slices (outlines), the staging and table macros (blue) and the top logic (green)](doc/images/rsu_top_routed.png)
+![Routed top of run release5: four slices (outlines), the staging and table macros (blue) and the top logic (green)](doc/images/rsu_top_routed.png)
 
-The picture is the routed top of run release4-hook (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py` on its final.odb, commit b705c40): the four slices as outlines, the staging and table macros in blue, standard cells in green, the L-shaped die with its notch at the north-east. The band's west half, between the two west slices, is the most crowded part of the top (runs/release4.rst, The shared west trunk leg). The routed slice is in doc/images/rsu_slice_routed.png (run release2, whose slice databases release3 and release4 repeated bit for bit).
+The picture is the routed top of run release5 (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py` on its final.odb): the four slices as outlines, the staging and table macros in blue, standard cells in green, the L-shaped die with its notch at the north-east. The routed slice is in doc/images/rsu_slice_routed.png (run release2).
 
-**Release 1.0 is made. In run release4-hook the top's sign-off gives SIGNOFF PASS, and flat timing across both levels meets setup, hold, insertion delay and skew at SS and FF; of the slice port budgets one part is missed, the `grp_` inputs' outside hold part at FF.** Release 1.0 is run release2 (runs/release2.rst): one uninterrupted `make signoff` from a clean checkout of commit 21726b4, in 5 h 1 min, then `signoff run --release` at both levels and `make handoff` on the same databases (doc/handoff.rst, Release; its manifest is runs/release-1.0-manifest.txt). The latest full run is release4 (runs/release4.rst): `make signoff` from a clean checkout of commit b4fed01, carried on at commit 2e17b8a from the slice's route stage and at commit 3a158f1 from the top's route stage. Run release4-hook (runs/release4-hook.rst) takes release4's top again from its global-route database: the detailed-route stage of commit 7b5b478 (its route-stage files are those of commit b705c40), with the routed clock balance and the hook's hold cells; the route patch stage of commit 761f29f, with the capturing clock branches of hold endpoints stepped one threshold; the fill and final stages of commit b705c40; sign-off and flat timing on commit 629fd8c. The slices are release4's. Because these runs span several commits, neither is a release at one commit or measures a clean run's time. Figures below come from release4-hook where they name it, else from release4.
+**Both levels are signed off on run release5, and flat timing across both levels meets every target and every slice port budget.** Run release5 (runs/release5.rst) is `make signoff` from an empty build folder on the RTL frozen at commit 167eb39: the slice's stages on commit d9317f8 and the rest on commit 58f0295, with the same inputs for every slice stage, then `signoff run --record` at both levels in the project's checkout on commit 7eeac9a, which changes no flow input. It took 3 h 12 min. `signoff run --release` and `make handoff` have not been run on it. Figures below come from release5 unless they name another run.
 
-- **rsu_slice** (release4, the same databases as release2 and release3): `signoff run signoff/rsu_slice.toml --record` gave **SIGNOFF PASS** (27 checks passed; setup +20.0 ps, hold +4.6 ps, IR 0.225%, 58.6 mW, register clock skew 41.5 ps); `--release` passed on release3 (28 passed). The clone had no locked limits beside it, so these runs marked `lock` not applicable; `signoff lock` in the project's checkout gives LOCK PASS. The slice's SDCs changed after these runs (commit 95b941f: corner-wise hold minimums at its outputs); on release4's slice they pass sign-off's `sdc`, `constrained`, `timing` and `slack` checks, and the slice's flow has not run with them.
-- **rsu_top** (release4-hook, sign-off on commit 629fd8c): `signoff run signoff/rsu_top.toml --record` gave **SIGNOFF PASS** (28 checks passed; lock, frozen, antenna, rebuilt, faults and record not applicable): setup +6.0 ps at SS, hold +20.1 ps at SS and +9.7 ps at FF in both modes, IR 2.39% (16.7 mV) against 2.5%, DRC 0 and LVS clean, 293.2 mW. Release4's hold miss at `mwb_slot[0]` (-30.3 ps) went to the detailed-route hook's delay cell on that port net and the route patch stage's clock steps; the `rsu_top:slack` pending row is removed (commit 629fd8c), since the first sign-off of this database failed only on that row, with nothing failing under it. Release4's own top gave SIGNOFF FAIL (27 passed; slack).
+- **rsu_slice**: **SIGNOFF PASS** (27 checks; setup +13.9 ps, hold +10.9 ps at FF, IR 0.237%, 58.5 mW, register clock skew 50.9 ps).
+- **rsu_top**: **SIGNOFF PASS** (28 checks; lock, frozen, antenna, rebuilt and faults not applicable): setup +16.0 ps at SS, hold +10.2 ps at SS and +10.0 ps at FF in both modes, IR 2.39% (16.8 mV) against 2.5%, DRC 0 and LVS clean, 291.5 mW.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% derates | slice: setup +20.0 ps at SS, all modes and corners met | slice release4 sign-off |
-| | | top: +6.0 ps at SS, all modes and corners met; flat across both levels +6.2 ps at SS (release4: top +6.4 ps, flat -13.0 ps) | top release4-hook sign-off; flat timing on release4-hook |
-| hold at SS and FF | met | slice +4.6 ps worst; top +20.1 ps at SS and +9.7 ps at FF (release4: -30.3 ps at SS on two `mwb_slot` endpoints); flat +17.1 ps (func) and +21.2 ps (shift) at SS, +6.0 ps at FF | release4-hook sign-off and flat timing |
-| hold buffers | < 10% of cell area | top 3.33% of its own cells, 5.28% flat; slice 5.93% | `make target-checks-top` on release4-hook, `target-checks-slice` on release4 |
-| insertion delay, `clk_core` port to any flop or SRAM clock pin | 600 ps | 589.6 ps flat (release4: 608.0 ps) | flat timing on release4-hook |
-| skew over the core domain, flat | 100 ps | 83.6 ps at SS and 82.7 ps at FF (release4: 118.7 and 97.3 ps); the mean arrival of the top's flip-flops 555.9 ps against 550.4 to 556.7 ps for the four slices' (late arrivals at SS) | flat timing on release4-hook |
-| slice port budgets, flat | the specification's Budgets table | release4-hook against the table of commit 95b941f: missed only on the `grp_` inputs' outside hold part at FF, -10.5 ps against 0 (94 pins, both modes); the outputs' hold parts met against their corner minimums, the top's -31.0 ps (SS) and -16.1 ps (FF) against -40 and -20, the slice's 59.7 and 27.1 ps against 40 and 20; `rst_sync_n` 632.5 ps (650), scan 737.0 ps (750) and 3,440.7 ps (3,500). The slice meets its side on its own with the new constraints (sign-off's `sdc`, `constrained`, `timing` and `slack` checks on release4's slice: setup +7.6 ps, hold +4.6 ps) | flat timing on release4-hook; `signoff --only sdc,constrained,timing,slack` at the slice |
-| SLVT share of cells | 25% | top 0.11%, flat 8.35%, slice 10.66% | `make target-checks-top` on release4-hook, `target-checks-slice` on release4 |
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% derates | slice +13.9 ps, top +16.0 ps at SS, all modes and corners met; flat across both levels +17.3 ps | release5 sign-off and flat timing |
+| hold at SS and FF | met | slice +10.9 ps worst (FF); top +10.2 ps at SS and +10.0 ps at FF; flat +10.2 ps at SS and +10.0 ps at FF | release5 sign-off and flat timing |
+| hold buffers | < 10% of cell area | top 3.25% of its own cells, 5.58% flat; slice 6.36% | `make target-checks-top` and `target-checks-slice` on release5 |
+| insertion delay, `clk_core` port to any flop or SRAM clock pin | 600 ps | 563.5 ps flat | flat timing on release5 |
+| skew over the core domain, flat | 100 ps | 67.3 ps at SS and 61.9 ps at FF; the mean arrival of the top's flip-flops 530.4 ps against 528.4 to 531.4 ps for the four slices' (SS) | flat timing on release5 |
+| slice port budgets, flat | the specification's Budgets table | all met in both modes; nearest: the `grp_` inputs' outside hold part at FF +2.7 ps (minimum 0), the `sum_` outputs' outside hold part -35.6 ps at SS and -13.1 ps at FF (minimum -40 and -20), `rst_sync_n` 594.1 ps (650), scan 720.8 ps (750) and 3,425.1 ps (3,500) | flat timing on release5 |
+| SLVT share of cells | 25% | top 0.05%, flat 8.32%, slice 10.62% | target checks on release5 |
 | accept-to-bank-write latency | 11 cycles | 10 cycles | `make test-latency` |
 | sustained workload, two-way schedule in rank order | 75% of peak | local-first 100%, peer-first 100% | bench `+test=workload` |
-| cells, slice (synthesised) | 75,000 (1.5 x 50,000) | 28,215 | slice release4 sign-off |
-| cells, top logic (synthesised) | 42,000 (1.5 x 28,000) | 27,036 synthesised (sign-off's count), 37,193 placed with taps and repair | top release4 sign-off |
-| scan chains, at most 2,000 flip-flops, one domain each | 2,000 | slice 4 x 1,553; top 6 chains on `clk_core` and 1 x 83 on `clk_reg`; shift simulation through all 23 chains passes (34,027 flops) | `make scan-sim-top` on release4 |
-| static IR drop | slice 0.5%, top 2.5% | slice 0.225%; top 1.68% (VDD) and 2.39% (VSS, 16.7 mV), both worst at staging macro 3, on the routed top with the slices' own M6 rows and the cut supply pins of the slice abstract (commits a2c73bc and 22f54a2); release3, with the old rows and whole-strap pins, read 9.35% and 8.00% at the slices' nodes | release4 sign-off; release3 sign-off |
-| power | | slice 58.6 mW on the workload; top 293.2 mW with each slice at its own run's 58.6 mW | release4 sign-off; the top's the same in release4-hook |
-| coverage, lines and branches | 90% | top and slice 100% and 100% | release4 sign-off; the top's the same in release4-hook |
-| mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 18 of 20; slice 30 of 30 and 19 of 20 | release4 sign-off; the top's the same in release4-hook |
-| four-state simulation, no unknown control output after reset | none | 0 of 1,121 cycles | `make four-state` on release4 |
-| DRC, LVS | clean | slice and top clean, router rules 0 violations, GDS and database agree | release4 sign-off; the top's the same in release4-hook |
+| cells, slice (synthesised) | 75,000 (1.5 x 50,000) | 28,215 | release5 sign-off |
+| cells, top logic (synthesised) | 42,000 (1.5 x 28,000) | 27,401 synthesised (sign-off's count), 37,216 placed with taps and repair | release5 sign-off |
+| scan chains, at most 2,000 flip-flops, one domain each | 2,000 | slice 4 x 1,553; top 6 chains on `clk_core` and 1 x 83 on `clk_reg`; shift simulation through all 23 chains passes (34,073 flops) | `make scan-sim-top` on release5 |
+| static IR drop | slice 0.5%, top 2.5% | slice 0.237%; top 2.39% (16.8 mV) on the routed top with the slices' own M6 rows and the cut supply pins of the slice abstract | release5 sign-off |
+| power | | slice 58.5 mW on the workload; top 291.5 mW with each slice at its own run's figure | release5 sign-off |
+| coverage, lines and branches | 90% | top and slice 100% and 100% | release5 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 18 of 20 (29 of 30 and 18 of 20 by the bench alone, without its extra runs); slice 30 of 30 and 19 of 20 | release5 sign-off |
+| four-state simulation, no unknown control output after reset | none | 0 of 1,121 cycles | `make four-state` on release5 |
+| DRC, LVS | clean | slice and top clean, router rules 0 violations, GDS and database agree | release5 sign-off |
+
 
 ## Closed
 
 - Specification, interface, integration notes and review table (doc/), the Python reference model and two Murphi models (`make model`, outside CI).
-- Full RTL of both levels, frozen at commit 796b9f0; the top-level testbench (12 runs, all passing), with line and branch coverage at 100% at both levels; the project's own tests (`make test`).
+- Full RTL of both levels, frozen at commit 167eb39; the top-level testbench (12 runs, and 3 more as an extra bench, all passing), with line and branch coverage at 100% at both levels; the project's own tests (`make test`).
+- Three faults of the top's RTL mended (commit 167eb39), each with a bench run that fails on the RTL of commit d9317f8 and passes after the mend (tests/README.rst): a register access to the schedule table now waits while any slot has a schedule copy waiting, so a `SCHED_NEXT` write behind a commit no longer changes a schedule that a later slot of that commit takes (`+test=commit_rewrite`); the core keeps its own copy of a table access's write flag, address and data, and an access whose request fell no longer acknowledges the next one, so a register reset during a waiting table access no longer writes a word that no access named (`+test=reg_reset_window`); the release merge counts release-bound beats for each half, and a tile-ending staged drain starts only while each half holds fewer than 8, so it no longer stops the writeback while the release is stopped (`+test=drain_room`). The bench already has the twelve runs that sign-off allows, so the three are an extra bench in signoff/rsu_top.toml, which coverage and mutants count (they catch mutant 10 of `window_live_q`, which the twelve runs left), and `make test` judges them too, since a release does not count an extra bench. The top's SDCs derate the staging and table macros' hold checks by 1.10 as well as their setup checks (runs/release5.rst, Macro hold derate).
+- A clean `make signoff` (run release5) takes 3 h 12 min: the slice's flow 35 min, the top's flow 1 h 58 min with the slice's sign-off beside it, the top's sign-off 34 min and the checks after it 3 min (runs/release5.rst, Stage times).
 - No valid or ready input of the unit reaches a clock-gate enable or more than 16 registers: the writeback and peer ingresses clock the free entry at their write pointer, and the release output is a two-entry queue (design review, Port paths into clock-gate enables, worked case by case before the RTL). The top's global placement stage checks both rules (it fails on route3's netlist). On that RTL the bench passes 16 of 16 items with 100% of lines and branches, the mutants 30 of 30 and 18 of 20 in control (the two known survivors), the four-state simulation with idle inputs at 0 and unknown, and `make test-latency` (10 cycles); new bench checks cover a peer beat without a credit, no bubble after a release stall and the release merge's round-robin, each seen to fail on a copy of the RTL that breaks it (tests/README.rst).
 - The slice from RTL to GDS (run route6) with the committed flow, its grid ties made with the grid and no route patch stage: a whole sign-off run from build/rsu_slice on commit 1affd89 gave SIGNOFF PASS (29 checks), and its shift simulation and target checks pass.
 - The slice in run release2, from a clean checkout with this flow (clock gates clustered in twos and each gate balanced on its own path): 54 min to its views at 14 threads, `signoff run signoff/rsu_slice.toml --record` and `--release` on commit 21726b4 both **SIGNOFF PASS**, register clock skew 41.5 ps (route7: 95.6 ps), setup +20.0 ps, hold +4.6 ps; its shift simulation and target checks pass.
 - The top from RTL to GDS on route6's views (run route3): clock-gate enable drivers copied beside far gates, leaf buffers moved to their flops, the branches balanced again on global routes. Against route2 it passes the flat skew (86.6 ps against 101.8) and the slice's clock pins are within 23 ps; its sign-off passes equivalence, RTL and gate-level simulation, power, routing, LVS, DRC and the die-area goal, and its shift simulation through all 23 chains and target checks pass.
 - Release 1.0 (run release2, commit 21726b4): `make signoff` from a clean checkout, `signoff run --release` at both levels (slice SIGNOFF PASS, top SIGNOFF FAIL (26 passed; failed slack, electrical, ir)) and `make handoff` on the same databases, with its manifest in runs/release-1.0-manifest.txt and its open items in doc/handoff.rst; the integration notes' measured port arrivals and slacks, the clock arrival table and both layout pictures come from the same run.
 - `make handoff` writes both levels' views in about 13 minutes without a flow stage (release2's databases, all its checks passed): the top's GDS with the slice cell defined once and placed four times, abstract LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF at each corner and the SDC of each mode, with a manifest of checksums (doc/handoff.rst).
-- Flat timing writes the clock arrival table (doc/clock_arrival.rst, generated from release4-hook) and checks every slice boundary path against the specification's port budgets; the integration notes give the measured mean arrival at the unit's port registers.
+- Flat timing writes the clock arrival table (doc/clock_arrival.rst, generated from release5) and checks every slice boundary path against the specification's port budgets; the integration notes give the measured mean arrival at the unit's port registers.
 - `make ir-hierarchy`, an own IR check that draws each slice's power at the top's vias over its pins, beside the solver's own slice model.
 - The slice's three mutant survivors of its last run (2, 11 and 91) are caught by new tests; the one left (92) writes only words that no output reads again.
 - The top's routing, DRC and LVS (run route5): `extract_parasitics` drops the router's patches, so every extraction of a routed database that is written later runs in a child session on a written copy (`flow/common/routed_spef.tcl`). Route5's top and release2's are clean on the router's rules, the deck and the GDS against the database, where release1 failed all three.
@@ -57,18 +59,18 @@ The picture is the routed top of run release4-hook (`scripts/layout_boxes.tcl` a
 - The top is signed off on a routed database (run release4-hook, runs/release4-hook.rst): release4's hold miss at `mwb_slot[0]` into `u_wb_ingress.g_entry[0].slot_q[0]` (-30.3 ps at SS), whose entry is clocked about 50 ps after the port's reference register, is repaired by the detailed-route hook's delay cell on the port net (commit 773f649; an `HB4xp67` on its two loads, routed by the hook's second route) and the route patch stage's clock steps (commit 761f29f: a hold endpoint still under the margin gets the buffers of its own clock branch stepped one threshold down, nearest the register first, each step kept only if no other endpoint or corner's setup gets worse; on release4's database alone it took that endpoint from -31.1 to -11.6 ps). In release4-hook the hook's repair left hold at +14.1 ps at SS and +5.2 ps at FF on the flow's extraction, and the route patch stage four clock steps for three endpoints under 10 ps at FF; sign-off: setup +6.0 ps, hold +20.1 ps (SS) and +9.7 ps (FF), **SIGNOFF PASS**.
 - Flat timing meets every target of the requirements on release4-hook, both levels on sign-off's extracted parasitics: setup +6.2 ps at SS, hold +17.1 ps (func) and +21.2 ps (shift) at SS and +6.0 ps at FF, insertion 589.6 ps against 600, skew 83.6 ps (SS) and 82.7 ps (FF) against 100. The routed clock balance (commit 773f649) stepped 23 buffers in the hook and one in the route patch stage, and left the slices' registers +3.6, +2.3, -2.8 and +1.4 ps from the top's on average; doc/clock_arrival.rst is generated from this run. Release4 had missed insertion (608.0 ps), skew (118.7 ps) and setup and hold (-13.0 and -21.7 ps).
 - The top's fill stage places SLVT fillers too (commit b705c40): with the hook's clock steps SLVT cells reach the rows before the fill stage, which stopped with DPL-0050 in release4-hook without them.
-- Corner-wise hold minimums for the slice's `grp_credit` and `sum_` outputs (Specification, Budgets): the top's part may go to -40 ps at SS and TT and -20 ps at FF, and the slice holds its outputs that long past its mean arrival, since the top captures them on branches beyond the shared stem, timed at their late arrival, and a minimum of 0 on both sides could not be met by any balance. The slice's SDCs give the figure of the corner that sign-off reads, and a flow session, with all corners loaded, the fast corner's. Flat timing reads a corner's own minimum and checks the slice's SDC at each corner (seen to fail on tests/cases/slice_budgets_corner.rst). On route-patch-vt's databases both output rows are met in both modes (the top's part -27.2 and -13.1 ps, the slice's 59.7 and 27.2 ps), and on release4's slice the new constraints pass sign-off's timing checks (runs/release4-hook.rst, Output hold minimums by corner). The slice's flow has not run with them yet.
+- Corner-wise hold minimums for the slice's `grp_credit` and `sum_` outputs (Specification, Budgets): the top's part may go to -40 ps at SS and TT and -20 ps at FF, and the slice holds its outputs that long past its mean arrival, since the top captures them on branches beyond the shared stem, timed at their late arrival, and a minimum of 0 on both sides could not be met by any balance. The slice's SDCs give the figure of the corner that sign-off reads, and a flow session, with all corners loaded, the fast corner's. Flat timing reads a corner's own minimum and checks the slice's SDC at each corner (seen to fail on tests/cases/slice_budgets_corner.rst). On route-patch-vt's databases both output rows are met in both modes (the top's part -27.2 and -13.1 ps, the slice's 59.7 and 27.2 ps), and on release4's slice the new constraints pass sign-off's timing checks (runs/release4-hook.rst, Output hold minimums by corner). Release5's slice is the first built with them.
 - Flat timing's budget check: where a row lets the top's part of a hold path go below 0, the slice's part must make up that much, where before it had to reach only 0 (commit 2e4eb72; seen to fail on a copy of the specification with the `sum_` outputs' minimum at -100 ps: 518 pins under 100 ps at SS).
 - The `rel_data` outputs meet setup: the eight release read pointers have an ungated clock branch of their own, clocked 30 ps ahead of the wanted time like the release FIFO entries, and in release2 the worst output is +21.1 ps at SS (`rel_data[106]`), where three earlier attempts left `rel_data[41]` at -14.5 ps. Its pending row is removed.
 - The top's tree takes the slice's clock insertion from the slice's own build: the views step measures the mean clock arrival at the slice's registers as sign-off does (289.4 ps in release2, sign-off's figure to the 0.1 ps), where a hand-set number had to be copied from the slice's last sign-off.
 
 ## Open
 
-- Slice port budgets, hold: the `grp_` inputs' outside part misses its minimum of 0 at FF, -10.5 ps at `u_slice2/grp_data[129]` in release4-hook (94 pins, both modes; release4 -21.2 ps), because the crossbar registers that launch them are clocked before the slices' mean arrival at FF. The slice can't make it up: on its own it holds those pins 4.6 ps at FF (release4's slice), and a delay there would come out of an inside setup part that is 297.7 ps of its 320 at SS; the top's tree is to clock those registers later at FF. The flat hold of these paths is met (flat hold +6.0 ps at FF over all paths). The outputs' rows are met since their minimums became corner-wise (Closed). The `flat_timing` pending row stays for this part.
+- The slice port budgets are met in release5 with little room on two parts: the `grp_` inputs' outside hold part at FF (+2.7 ps, where release4-hook missed by -10.5 ps) and the `sum_` outputs' outside hold part at SS (-35.6 ps against -40). At FF the top's registers are clocked 9 to 12 ps before the slices' (327.7 ps against 336.9 to 340.1 ps), and no stage of the flow aims at these parts; they follow from the trees' balance at SS.
 - The flow's port reference: each stage takes the register nearest the mean arrival on its own parasitics, and the registers taken at the tree stage and on global routes lie 18 ps after sign-off's on extracted parasitics, so the flow's repair saw the outputs 18 ps better than sign-off. Route5's ECO reads the SDC again on extracted parasitics before it repairs; the stages before it still count from their own registers.
 - Repair on the routed database: the detailed-route hook repairs hold, slew and capacitance on parasitics extracted in a child session and calls the router again in its own session. In route5 it repaired the routed hold (-12.6 ps at SS before, +20.4 ps after; FF -2.8 and +10.0 ps) with 53 hold buffers and one slew buffer, and the repair with the router's second pass took 48 min against 79 min for the first pass. In release2 it added 95 hold buffers (FF hold -1.0 to +9.2 ps), and the repair with the second pass took 39 min; its `repair_design` ran without estimated parasitics (EST-0027), counted two slew violations and changed nothing. In release3 it added 196 cells (FF hold -9.2 to +3.0 ps) in 45 min, and its one slew miss was a clock pin, which it leaves to the route patch stage. The router routes the changed nets incrementally there, but its passes still cost most of a full route, so the hook is the third attempt at routed repair rather than a cheap ECO stage. A fourth, the route patch stage inserting hold cells and routing them in its own session (a trial on release4's routed database, 5 cells), went over the whole top: 43 min for the router's 0th iteration, which left 469 violations where there were none, and it stopped in the 2nd with `DRT-1231` on a pin of an untouched net, 80 min in (runs/release4-hook.rst); so the route patch stage adds no cells, and hold cells go into the hook, ahead of the second route that it runs anyway. Setup repair in that session crashed the tool before (signal 11 in the router's pin access), and the resizer's own threshold swap crashes in incremental global routing on a routed database (signal 11 in `GlobalRouter::addDirtyNet`), so setup is repaired by the route patch stage's script.
-- `make signoff` pins the threads of each run (the slice's flow alone at 14, the top's flow at 13 beside the slice's sign-off at 2, the top's sign-off at 12 beside the checks that don't read its folder). In release2 it took 5 h 1 min from a clean checkout, over the 5 hours asked for: the slice's flow 54 min, the top's flow 3 h 9 min (global route 26 min, release1 48 min; detailed route with its hook 1 h 59 min), the top's sign-off 48 min and the checks after it 10 min (runs/release2.rst). Release3 ran beside a session's other work and was cut off, so it measures nothing (its top's sign-off took 60 min and the checks after it 19 min). From commit b4fed01 the top's route stage runs at 15 threads, since nothing else runs beside its detailed route. From commit c4eef8a the checks after the top's sign-off run flat timing's four sessions at once beside the top's target checks: on release3's databases flat timing took 4 min 49 s so, with the same figures, against 18 min 38 s for both checks one session at a time. The detailed-route hook's second pass (39 to 45 min) is the next saving to look for. From commit afb7876 the top's sign-off starts in a make of its own as soon as its database is written, with the checks beside it one at a time; in release4 it waited 7 min for a slot behind the scan simulations. Release4 ran on three commits and beside other work, so it measures no clean run either: its top route stage took 3 h 28 min (global route 1 h 1 min with a 1,877 s repair; detailed route 2 h 27 min, its first pass 5,590 s at 15 threads). In release4-hook, beside other work, the top's detailed-route stage took 2 h 55 min (first pass 1 h 42 min, the hook with its second route 74 min), and the route patch and final stages 19 min. With release4's stage times a clean run would take about 6.5 hours, longer than a session can land: the top's detailed route (its first pass alone 93 to 98 min, each of the router's first two iterations about 30 min over 13,086 and then 1,387 violations from the crowded west band) and its global-route repair are the parts to bring down.
-- Release 1.0 was made from release2, with the top not signed off (its release bars: SIGNOFF FAIL, 26 passed; failed slack, electrical, ir). Release3 closed both of its misses, but its last stage ran on a later commit than the rest, so its databases and hand-off (runs/release3.rst) are no release at one commit. Release4-hook's top passes sign-off, but its databases span commits 7b5b478 to b705c40 on release4's global route, so it is no release either. A release from one whole run at one commit is the next step.
+- `make signoff` pins the threads of each run (the slice's flow alone at 14, the top's flow at 13 beside the slice's sign-off at 2, the top's route stage at 15, the top's sign-off at 12 beside the checks that don't read its folder). Release5 took 3 h 12 min on this machine (runs/release5.rst), where release2 took 5 h 1 min and release4's stage times gave an estimate of 6.5 hours on the machine of those runs; the top's detailed route with its hook (1 h 17 min) is still the longest stage.
+- Release 1.0 was made from release2, with the top not signed off (its release bars: SIGNOFF FAIL, 26 passed; failed slack, electrical, ir). Release5 passes sign-off at both levels, but its stages ran on commits d9317f8 and 58f0295 and its recorded sign-off on 7eeac9a (the same flow inputs throughout), and `signoff run --release` and `make handoff` have not been run on it, so it is not yet a release.
 - Weakness: a tree or route hook that destroys cells with odb calls after the resizer has walked the netlist can leave a stale pin behind (release1's tree-stage stop). The shift buffers now wait for the global-route stage; the branch balance (`clock_tree.tcl`, `delay_pin`) still destroys delay buffers inside the tree and global-route sessions, and has not failed so far.
 - Two mutant survivors at the top, both stuck-at-1 on `u_release_merge.filled_q`, can't be caught: the two slices of a pair always hold the same number of release beats, and the merge uses only the AND of their flags. The prover treats the slices as black boxes and so can't set them aside. At the slice, survivor 92 (`g_bank[1].u_write_queue.ram_write` stuck at 1) turns a bank-1 read into a write of a word that is read again only after its own write-back or a first step's plain write, so no output can show it.
 - The sustained figure holds for rows sent in order with alternating halves. With halves in random order the crossbar's half conflicts bound the rate near 75% (the specification, Throughput).
@@ -78,7 +80,7 @@ The picture is the routed top of run release4-hook (`scripts/layout_boxes.tcl` a
 
 ## RTL freeze and floorplan
 
-The RTL was frozen at commit b430727 and changed once since, for the reason recorded in runs/rsu_top-route3.rst: the writeback ingress, the peer ingress and the release output no longer let `mwb_valid`, `peer_valid` or `rel_ready` reach a clock-gate enable (doc/design_review.rst, Port paths into clock-gate enables). Commit f55775e carries that change, and commit 796b9f0 adds the release queue's read-pointer copies that the review proposed (case 13); commit 796b9f0 is the new RTL freeze. The floorplan gives this outline:
+The RTL was frozen at commit b430727 and changed once since, for the reason recorded in runs/rsu_top-route3.rst: the writeback ingress, the peer ingress and the release output no longer let `mwb_valid`, `peer_valid` or `rel_ready` reach a clock-gate enable (doc/design_review.rst, Port paths into clock-gate enables). Commit f55775e carries that change, and commit 796b9f0 adds the release queue's read-pointer copies that the review proposed (case 13); commit 796b9f0 was the RTL freeze up to run release4-hook. Commit 167eb39 mends three faults of the top's RTL that were shown at its ports after layout (Closed) and is the RTL freeze now; the slice's RTL has not changed since commit 796b9f0. The floorplan gives this outline:
 
 | figure | value |
 |---|---|
@@ -86,7 +88,7 @@ The RTL was frozen at commit b430727 and changed once since, for the reason reco
 | notch, north-east corner, width x height | 120.744 x 130.95 um (from x = 240.84, y = 262.17) |
 | top die_area_um2, as the sign-off command measures it (the bounding box of the L) | 142,146 (the L itself 126,335) |
 | slice die, width x height | 115.56 x 176.04 um (die_area_um2 20,343) |
-| slice utilisation (sign-off's figure, placed) | 54.0% |
+| slice utilisation (sign-off's figure, placed) | 55.0% (release5) |
 
 ## Building and testing
 
