@@ -49,5 +49,5 @@ route-patch-routing-trial,rsu_top,"release4's routed database through a first ve
 hook-trial,rsu_top,"the detailed-route hook of commit 773f649 on release4's first routed database in a session without a router, its second route left out: 23 clock steps (slices +29.0 to +2.6 ps from the top's registers on average, the top's registers 505.1 to 589.2 ps), 2 slew buffers, 176 cells from repair_timing -hold and 2 hold cells on the 3 endpoints that it left",,,,,,,,release4-hook.rst
 release4-hook,rsu_top,"release4's top from its global-route database: detailed route of commit 7b5b478 (first attempt on 773f649 stopped with map::at in the hook), route patch of 761f29f, fill and final of b705c40 (fill first stopped with DPL-0050 for SLVT fillers); --record on commit 629fd8c: SIGNOFF PASS (28 checks); flat: setup +6.2 ps, hold +6.0 ps (FF), insertion 589.6 ps, skew 83.6 ps; slice port budgets met but for the grp_ outside hold part at FF (-10.5 ps)",6.0,0.0,9.7,,0,6440,37188,release4-hook.rst
 route-patch-vt,rsu_top,"the route patch stage of commit 7b5b478 on release4's routed database (clock balance 23 steps, 71 setup swaps, no cell added); signoff --only slack: setup +5.8 ps, hold -30.6 ps at the two mwb_slot endpoints only; flat: insertion 589.1 ps, skew 84.1 ps, setup +6.1 ps, hold -32.7 ps at SS on mwb_slot; rst_sync_n and scan budgets met, grp_ and sum_ outside hold parts missed",5.8,0.0,-30.6,,,,,release4-hook.rst
-release5,rsu_slice,"make slice views-slice from an empty build folder on commit d9317f8 (its first flow with the corner-wise output hold minimums of commit 95b941f): SIGNOFF PASS (27 checks); 35 min to its views",13.9,0.0,10.9,0,0,,33425,release5.rst
-release5,rsu_top,"make signoff from an empty build folder on the RTL of commit 167eb39 (slice stages on d9317f8, the rest on 58f0295, equal inputs): slice and top SIGNOFF PASS (27 and 28 checks); flat: setup +17.3 ps, hold +10.0 ps (FF), insertion 563.5 ps, skew 67.3 ps, every slice port budget met; 3 h 12 min",16.0,0.0,10.0,0,0,,37216,release5.rst
+release5,rsu_slice,"make slice views-slice from an empty build folder on commit d9317f8 (its first flow with the corner-wise output hold minimums of commit 95b941f): SIGNOFF PASS (28 checks in the project's checkout); 35 min to its views",13.9,0.0,10.9,0,0,4841,33425,release5.rst
+release5,rsu_top,"make signoff from an empty build folder on the RTL of commit 167eb39 (slice stages on d9317f8, the rest on 58f0295, equal inputs): slice and top SIGNOFF PASS (28 and 29 checks in the project's checkout); flat: setup +17.3 ps, hold +10.0 ps (FF), insertion 563.5 ps, skew 67.3 ps, every slice port budget met; 3 h 12 min",16.0,0.0,10.0,0,0,6461,37216,release5.rst

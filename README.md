@@ -8,8 +8,8 @@ The picture is the routed top of run release5 (`scripts/layout_boxes.tcl` and `s
 
 **Both levels are signed off on run release5, and flat timing across both levels meets every target and every slice port budget.** Run release5 (runs/release5.rst) is `make signoff` from an empty build folder on the RTL frozen at commit 167eb39: the slice's stages on commit d9317f8 and the rest on commit 58f0295, with the same inputs for every slice stage, then `signoff run --record` at both levels in the project's checkout on commit 7eeac9a, which changes no flow input. It took 3 h 12 min. `signoff run --release` and `make handoff` have not been run on it. Figures below come from release5 unless they name another run.
 
-- **rsu_slice**: **SIGNOFF PASS** (27 checks; setup +13.9 ps, hold +10.9 ps at FF, IR 0.237%, 58.5 mW, register clock skew 50.9 ps).
-- **rsu_top**: **SIGNOFF PASS** (28 checks; lock, frozen, antenna, rebuilt and faults not applicable): setup +16.0 ps at SS, hold +10.2 ps at SS and +10.0 ps at FF in both modes, IR 2.39% (16.8 mV) against 2.5%, DRC 0 and LVS clean, 291.5 mW.
+- **rsu_slice**: **SIGNOFF PASS** (28 checks; setup +13.9 ps, hold +10.9 ps at FF, IR 0.237%, 58.5 mW, register clock skew 50.9 ps).
+- **rsu_top**: **SIGNOFF PASS** (29 checks; frozen, antenna, rebuilt and faults not applicable): setup +16.0 ps at SS, hold +10.2 ps at SS and +10.0 ps at FF in both modes, IR 2.39% (16.8 mV) against 2.5%, DRC 0 and LVS clean, 291.5 mW.
 
 ## Targets and results
 
