@@ -73,6 +73,7 @@ The picture is the routed top of run release5 (`scripts/layout_boxes.tcl` and `s
 - Release 1.0 was made from release2, with the top not signed off (its release bars: SIGNOFF FAIL, 26 passed; failed slack, electrical, ir). Release5 passes sign-off at both levels, but its stages ran on commits d9317f8 and 58f0295 and its recorded sign-off on 7eeac9a (the same flow inputs throughout), and `signoff run --release` and `make handoff` have not been run on it, so it is not yet a release.
 - Weakness: a tree or route hook that destroys cells with odb calls after the resizer has walked the netlist can leave a stale pin behind (release1's tree-stage stop). The shift buffers now wait for the global-route stage; the branch balance (`clock_tree.tcl`, `delay_pin`) still destroys delay buffers inside the tree and global-route sessions, and has not failed so far.
 - Two mutant survivors at the top, both stuck-at-1 on `u_release_merge.filled_q`, can't be caught: the two slices of a pair always hold the same number of release beats, and the merge uses only the AND of their flags. The prover treats the slices as black boxes and so can't set them aside. At the slice, survivor 92 (`g_bank[1].u_write_queue.ram_write` stuck at 1) turns a bank-1 read into a write of a word that is read again only after its own write-back or a first step's plain write, so no output can show it.
+- The bench's core-reset runs keep one schedule per slot throughout, so their restart (commit and `ENABLE` again) never meets the case that the integration notes' restart procedure covers, a next schedule that software had already changed before the reset; that procedure is not simulated.
 - The sustained figure holds for rows sent in order with alternating halves. With halves in random order the crossbar's half conflicts bound the rate near 75% (the specification, Throughput).
 - The bench judges that a local step has ended by a margin of 32 quiet cycles, because no port shows that event. A wrong guess can only cause a false stall, never hide a fault.
 - The slice's mutant 91 test judges lost cycles against the specification's Pipeline rule (read first, one write waiting), which the interface chapter does not state. The bench's no-bubble check after a release stall comes from the design review's case 2, not from the interface chapter, and it met its case only twice in its run.
