@@ -8,6 +8,26 @@ Release
 
 Every run of the rule writes build/handoff/manifest.txt, a generated file that names its generator. It records the commit of the checkout and whether that checkout had local changes, the run names given on the command line, the SHA-256 of each source database, layout and SDC, the result of each check below, and the SHA-256 of every view. A release consists of exactly the views whose checksums its manifest lists, and the manifest is delivered with them.
 
+Release 2.0 is made from run release5 (runs/release5.rst): ``make signoff`` from an empty build folder on the RTL frozen at commit 167eb39, then ``make release HANDOFF_TOP_RUN=release5 HANDOFF_SLICE_RUN=release5`` on the same databases, whose release bars ran on commit 1e46f8b and whose hand-off ran on commit 6223ddb (both records only since the run's flow stages). Its manifest is kept as runs/release-2.0-manifest.txt and records commit 6223ddb without local changes. Both levels pass their release bars, so release 2.0 has no open item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - ``--record``
+     - ``--release``
+   * - ``rsu_top``
+     - release5
+     - SIGNOFF PASS, 29 checks passed (commit 7eeac9a)
+     - SIGNOFF PASS, 30 checks passed (commit 1e46f8b)
+   * - ``rsu_slice``
+     - release5
+     - SIGNOFF PASS, 28 checks passed (commit 7eeac9a)
+     - SIGNOFF PASS, 29 checks passed (commit 1e46f8b)
+
+``make release`` took 56 minutes, the two levels' release bars side by side (the top's at 12 threads, the slice's at 2) and then ``make handoff``, and every check of the rule passed: both GDS files with one top cell and as many instances as their databases (89,129 and 180,112), and the views read back with 419 and 1,200 signal ports.
+
 Release 1.0 is made from run release2 (runs/release2.rst): one ``make signoff`` in a fresh clone of commit 21726b4 with an empty build folder, then ``signoff run --release`` at both levels and ``make handoff`` on the same databases in the same clone. Its manifest is kept as runs/release-1.0-manifest.txt. It records commit 21726b4 "with local changes": the clone's only changes were the two records that the run writes into the checkout, runs/signoff.csv (the sign-off's ``--record``) and doc/clock_arrival.rst (``make flat-timing`` after the run), which later commits carry unchanged. The top is not signed off: its release bars failed on the open items listed below, and nothing was relaxed for the release.
 
 .. list-table::

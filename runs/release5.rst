@@ -206,8 +206,17 @@ route and routed repair read the same SDC), so this run has no layout
 without it, and the top's and flat timing's worst hold (+10.0 ps at FF) lie
 elsewhere.
 
-Not run
+Release
 -------
 
-``signoff run --release`` and ``make handoff`` had not been run on these
-databases when this record was written.
+``make release HANDOFF_TOP_RUN=release5 HANDOFF_SLICE_RUN=release5`` on
+commit 1e46f8b, on the same databases, took 56 minutes:
+
+::
+
+  SIGNOFF PASS rsu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS rsu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The hand-off's manifest records commit 6223ddb (a README change since
+1e46f8b) and is kept as runs/release-2.0-manifest.txt. This is release 2.0
+(doc/handoff.rst, Release).

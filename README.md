@@ -6,7 +6,7 @@ The reduce-scatter unit sums the local matrix unit's FP32 writeback and the peer
 
 The picture is the routed top of run release5 (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py` on its final.odb): the four slices as outlines, the staging and table macros in blue, standard cells in green, the L-shaped die with its notch at the north-east. The routed slice is in doc/images/rsu_slice_routed.png (run release2).
 
-**Both levels are signed off on run release5, and flat timing across both levels meets every target and every slice port budget.** Run release5 (runs/release5.rst) is `make signoff` from an empty build folder on the RTL frozen at commit 167eb39: the slice's stages on commit d9317f8 and the rest on commit 58f0295, with the same inputs for every slice stage, then `signoff run --record` at both levels in the project's checkout on commit 7eeac9a, which changes no flow input. It took 3 h 12 min. `signoff run --release` and `make handoff` have not been run on it. Figures below come from release5 unless they name another run.
+**Release 2.0 is made: both levels pass their release bars (SIGNOFF PASS) on run release5, and flat timing across both levels meets every target and every slice port budget.** Run release5 (runs/release5.rst) is `make signoff` from an empty build folder on the RTL frozen at commit 167eb39: the slice's stages on commit d9317f8 and the rest on commit 58f0295, with the same inputs for every slice stage, in 3 h 12 min, then `signoff run --record` at both levels in the project's checkout on commit 7eeac9a, which changes no flow input. `make release` on the same databases gave SIGNOFF PASS at both levels' release bars (commit 1e46f8b) and wrote the hand-off views (doc/handoff.rst, Release; manifest runs/release-2.0-manifest.txt, commit 6223ddb). Figures below come from release5 unless they name another run.
 
 - **rsu_slice**: **SIGNOFF PASS** (28 checks; setup +13.9 ps, hold +10.9 ps at FF, IR 0.237%, 58.5 mW, register clock skew 50.9 ps).
 - **rsu_top**: **SIGNOFF PASS** (29 checks; frozen, antenna, rebuilt and faults not applicable): setup +16.0 ps at SS, hold +10.2 ps at SS and +10.0 ps at FF in both modes, IR 2.39% (16.8 mV) against 2.5%, DRC 0 and LVS clean, 291.5 mW.
@@ -70,7 +70,7 @@ The picture is the routed top of run release5 (`scripts/layout_boxes.tcl` and `s
 - The flow's port reference: each stage takes the register nearest the mean arrival on its own parasitics, and the registers taken at the tree stage and on global routes lie 18 ps after sign-off's on extracted parasitics, so the flow's repair saw the outputs 18 ps better than sign-off. Route5's ECO reads the SDC again on extracted parasitics before it repairs; the stages before it still count from their own registers.
 - Repair on the routed database: the detailed-route hook repairs hold, slew and capacitance on parasitics extracted in a child session and calls the router again in its own session. In route5 it repaired the routed hold (-12.6 ps at SS before, +20.4 ps after; FF -2.8 and +10.0 ps) with 53 hold buffers and one slew buffer, and the repair with the router's second pass took 48 min against 79 min for the first pass. In release2 it added 95 hold buffers (FF hold -1.0 to +9.2 ps), and the repair with the second pass took 39 min; its `repair_design` ran without estimated parasitics (EST-0027), counted two slew violations and changed nothing. In release3 it added 196 cells (FF hold -9.2 to +3.0 ps) in 45 min, and its one slew miss was a clock pin, which it leaves to the route patch stage. The router routes the changed nets incrementally there, but its passes still cost most of a full route, so the hook is the third attempt at routed repair rather than a cheap ECO stage. A fourth, the route patch stage inserting hold cells and routing them in its own session (a trial on release4's routed database, 5 cells), went over the whole top: 43 min for the router's 0th iteration, which left 469 violations where there were none, and it stopped in the 2nd with `DRT-1231` on a pin of an untouched net, 80 min in (runs/release4-hook.rst); so the route patch stage adds no cells, and hold cells go into the hook, ahead of the second route that it runs anyway. Setup repair in that session crashed the tool before (signal 11 in the router's pin access), and the resizer's own threshold swap crashes in incremental global routing on a routed database (signal 11 in `GlobalRouter::addDirtyNet`), so setup is repaired by the route patch stage's script.
 - `make signoff` pins the threads of each run (the slice's flow alone at 14, the top's flow at 13 beside the slice's sign-off at 2, the top's route stage at 15, the top's sign-off at 12 beside the checks that don't read its folder). Release5 took 3 h 12 min on this machine (runs/release5.rst), where release2 took 5 h 1 min and release4's stage times gave an estimate of 6.5 hours on the machine of those runs; the top's detailed route with its hook (1 h 17 min) is still the longest stage.
-- Release 1.0 was made from release2, with the top not signed off (its release bars: SIGNOFF FAIL, 26 passed; failed slack, electrical, ir). Release5 passes sign-off at both levels, but its stages ran on commits d9317f8 and 58f0295 and its recorded sign-off on 7eeac9a (the same flow inputs throughout), and `signoff run --release` and `make handoff` have not been run on it, so it is not yet a release.
+- Release 2.0 comes from one run on one RTL freeze, but its flow stages ran on commits d9317f8 (the slice) and 58f0295 (the top) and its sign-off and hand-off on later commits that change records only; a stage's inputs were the same on each, as the stage hashes show, but no single commit ran it from end to end.
 - Weakness: a tree or route hook that destroys cells with odb calls after the resizer has walked the netlist can leave a stale pin behind (release1's tree-stage stop). The shift buffers now wait for the global-route stage; the branch balance (`clock_tree.tcl`, `delay_pin`) still destroys delay buffers inside the tree and global-route sessions, and has not failed so far.
 - Two mutant survivors at the top, both stuck-at-1 on `u_release_merge.filled_q`, can't be caught: the two slices of a pair always hold the same number of release beats, and the merge uses only the AND of their flags. The prover treats the slices as black boxes and so can't set them aside. At the slice, survivor 92 (`g_bank[1].u_write_queue.ram_write` stuck at 1) turns a bank-1 read into a write of a word that is read again only after its own write-back or a first step's plain write, so no output can show it.
 - The bench's core-reset runs keep one schedule per slot throughout, so their restart (commit and `ENABLE` again) never meets the case that the integration notes' restart procedure covers, a next schedule that software had already changed before the reset; that procedure is not simulated.
@@ -97,7 +97,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-From a clean clone of commit 21726b4 with an empty HOME it passed (coverage and mutants included) in about 16 minutes on 15 cores that were also running a slice flow. It runs the project's tests (`make test`), the bench, mutants and coverage at the top (`signoff run signoff/rsu_top.toml --only lock,design,bench,mutants,coverage`), the bench at the slice, the slice flow through global placement with its floorplan and scan check (`scripts/check_floorplan.tcl`) and early sign-off, and the top's early sign-off on its synthesised netlist.
+From a clean clone of commit 7eeac9a with an empty HOME it passed (coverage and mutants included) in 23 min 17 s on 15 cores that were also running the top's sign-off. It runs the project's tests (`make test`), the bench, mutants and coverage at the top (`signoff run signoff/rsu_top.toml --only lock,design,bench,mutants,coverage`), the bench at the slice, the slice flow through global placement with its floorplan and scan check (`scripts/check_floorplan.tcl`) and early sign-off, and the top's early sign-off on its synthesised netlist.
 
 `make signoff` rebuilds both levels to GDS, writes the slice's views, and runs the sign-off command at each level and the project's checks (`make checks`), with the thread count of each run pinned in the Makefile: the slice's flow alone, then the top's flow beside the slice's sign-off, then the top's sign-off beside the checks that don't read its folder (`make checks-beside`), then flat timing and the top's target checks (`make checks-after`). It takes hours and runs outside CI. `make release` then runs `signoff run --release` at both levels into build/signoff-release and writes the hand-off views (`make handoff`) from the same databases. Other targets: `make slice` and `make top` (to GDS), `make views-slice`, `make place-slice`, `make place-top` (each stage saves its database under build/ and reruns only when its inputs change), `make model`, `make checks` (scan shift simulation, four-state simulation, target checks, flat timing), `make ir-hierarchy`, `make handoff`, `make count-slice-lanes`.
 
