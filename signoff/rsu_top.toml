@@ -43,7 +43,7 @@ lib = { slow = "$slice_views/rsu_slice_WC.lib", typical = "$slice_views/rsu_slic
 [[extra_bench]]
 top = "rsu_tb"
 files = ["tb/rsu_fp_pkg.sv", "tb/rsu_tb_pkg.sv", "tb/rsu_tb.sv"]
-plusargs = ["+test=commit_rewrite", "+test=reg_reset_window", "+test=drain_room"]
+plusargs = ["+test=commit_rewrite", "+test=reg_reset_window", "+test=drain_room", "+test=reg_slow_requester"]
 
 # register port
 [[allow]]

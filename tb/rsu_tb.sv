@@ -836,6 +836,10 @@ module rsu_tb;
       end
     end
     if (reg_edges_in_reg_reset >= 1 && reg_ack !== 1'b0) error("reg_ack high during register reset");
+    // four-phase: the acknowledge falls only after the request has fallen
+    if (reg_ack_seen === 1'b1 && reg_ack === 1'b0 && reg_req_seen === 1'b1 && rst_reg_n && reg_edges_in_reg_reset == 0) begin
+      error("reg_ack fell while reg_req was still high");
+    end
     reg_ack_seen = reg_ack;
     reg_req_seen = reg_req;
     reg_edges_in_core_reset = rst_core_n ? 0 : reg_edges_in_core_reset + 1;
@@ -845,6 +849,9 @@ module rsu_tb;
   // register access on clk_reg, abandoned when rst_reg_n asserts
   localparam int ACK_LIMIT = 200;
   bit reg_busy = 0;
+  // register cycles for which the requester keeps reg_req high after it has
+  // seen reg_ack; the port's rules allow any number
+  int reg_hold_after_ack = 0;
   longint reg_request_cycle;
   longint reg_ack_cycle;
 
@@ -881,6 +888,20 @@ module rsu_tb;
     end
     reg_ack_cycle = cycle;
     rdata = reg_rdata;
+    for (int hold = 0; hold < reg_hold_after_ack; hold++) begin
+      @(negedge clk_reg);
+      if (reg_resets != resets_at_start) begin
+        reg_busy = 0;
+        return;
+      end
+      if (reg_ack !== 1'b1) begin
+        error($sformatf("reg_ack of %04h fell %0d register cycles after it rose, with reg_req still high", address, hold + 1));
+        break;
+      end
+      if (!write && reg_rdata !== rdata) begin
+        error($sformatf("reg_rdata of %04h changed from %08h to %08h while reg_ack was high", address, rdata, reg_rdata));
+      end
+    end
     reg_req = 1'b0;
     completed = 1;
     waited = 0;
@@ -2237,6 +2258,55 @@ module rsu_tb;
     finish_test();
   endtask
 
+  // a requester that keeps reg_req high for 0 to 23 register cycles after
+  // reg_ack rises: the acknowledge must stay high until the request falls,
+  // and read data must hold while it is high
+  task automatic test_reg_slow_requester();
+    bit [31:0] known[SLOTS][4];
+    bit [31:0] limit;
+    int accesses = 0;
+
+    // the register clock drifts across the core clock, so that the
+    // synchronisers see another phase in each access
+    reg_period_ns = 4.014;
+    standard_start(0);
+    reg_hold_after_ack = 23;
+    check_reset_registers();
+    accesses += 6;
+    for (int slot = 0; slot < SLOTS; slot += 3) begin
+      for (int index = 0; index < 4; index++) begin
+        reg_hold_after_ack = random.below(24);
+        known[slot][index] = random.next32();
+        reg_write(REG_SCHED_NEXT + 16'(16 * slot + 4 * index), known[slot][index]);
+        accesses++;
+      end
+    end
+    for (int slot = 0; slot < SLOTS; slot += 3) begin
+      for (int index = 0; index < 4; index++) begin
+        reg_hold_after_ack = random.below(24);
+        reg_expect(REG_SCHED_NEXT + 16'(16 * slot + 4 * index), known[slot][index], "schedule table, slow requester");
+        accesses++;
+      end
+    end
+    for (int trial = 0; trial < 12; trial++) begin
+      reg_hold_after_ack = random.below(24);
+      limit = {16'h0, 16'(random.next32())};
+      reg_write(REG_STALL_LIMIT, limit);
+      stall_limit = limit;
+      reg_hold_after_ack = random.below(24);
+      reg_expect(REG_STALL_LIMIT, limit, "STALL_LIMIT, slow requester");
+      accesses += 2;
+    end
+    // an unmapped address is acknowledged and reads zero
+    reg_hold_after_ack = 17;
+    reg_write(16'h0040, 32'hFFFF_FFFF);
+    reg_expect(16'h0040, 32'h0, "unmapped address, slow requester");
+    accesses += 2;
+    reg_hold_after_ack = 0;
+    $display("reg_slow_requester: %0d accesses, reg_req held up to 23 register cycles after reg_ack", accesses);
+    finish_test();
+  endtask
+
   // run selection and watchdog
 
   initial begin
@@ -2268,6 +2338,7 @@ module rsu_tb;
       "commit_rewrite": test_commit_rewrite();
       "reg_reset_window": test_reg_reset_window();
       "drain_room": test_drain_room();
+      "reg_slow_requester": test_reg_slow_requester();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
   end

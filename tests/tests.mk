@@ -37,7 +37,7 @@ test-latency:
 # Bench runs beyond the twelve that the sign-off command allows its bench.
 # They stand in signoff/rsu_top.toml as an extra bench for coverage and
 # mutants, which don't count them at a release, so they are judged here too.
-BENCH_EXTRA := commit_rewrite reg_reset_window drain_room
+BENCH_EXTRA := commit_rewrite reg_reset_window drain_room reg_slow_requester
 
 test-bench-extra:
 	@mkdir -p $(TESTS)/bench

@@ -38,8 +38,9 @@ The picture is the routed top of run release5 (`scripts/layout_boxes.tcl` and `s
 ## Closed
 
 - Specification, interface, integration notes and review table (doc/), the Python reference model and two Murphi models (`make model`, outside CI).
-- Full RTL of both levels, frozen at commit 167eb39; the top-level testbench (12 runs, and 3 more as an extra bench, all passing), with line and branch coverage at 100% at both levels; the project's own tests (`make test`).
+- Full RTL of both levels, frozen at commit 167eb39; the top-level testbench (12 runs, and 4 more as an extra bench, all passing), with line and branch coverage at 100% at both levels; the project's own tests (`make test`).
 - Three faults of the top's RTL mended (commit 167eb39), each with a bench run that fails on the RTL of commit d9317f8 and passes after the mend (tests/README.rst): a register access to the schedule table now waits while any slot has a schedule copy waiting, so a `SCHED_NEXT` write behind a commit no longer changes a schedule that a later slot of that commit takes (`+test=commit_rewrite`); the core keeps its own copy of a table access's write flag, address and data, and an access whose request fell no longer acknowledges the next one, so a register reset during a waiting table access no longer writes a word that no access named (`+test=reg_reset_window`); the release merge counts release-bound beats for each half, and a tile-ending staged drain starts only while each half holds fewer than 8, so it no longer stops the writeback while the release is stopped (`+test=drain_room`). The bench already has the twelve runs that sign-off allows, so the three are an extra bench in signoff/rsu_top.toml, which coverage and mutants count (they catch mutant 10 of `window_live_q`, which the twelve runs left), and `make test` judges them too, since a release does not count an extra bench. The top's SDCs derate the staging and table macros' hold checks by 1.10 as well as their setup checks (runs/release5.rst, Macro hold derate).
+- The register port's four-phase handshake with a requester that keeps `reg_req` high after `reg_ack` rises, which the interface chapter allows: `+test=reg_slow_requester` (in the extra bench, and judged by `make test`) holds `reg_req` for 0 to 23 `clk_reg` cycles after the acknowledge, and the bench's port monitor fails any run in which `reg_ack` falls while `reg_req` is still high. Both fail on a copy of the RTL whose register block lowers its request on the acknowledge alone, which the other fifteen runs pass (tests/README.rst). The RTL is unchanged.
 - A clean `make signoff` (run release5) takes 3 h 12 min: the slice's flow 35 min, the top's flow 1 h 58 min with the slice's sign-off beside it, the top's sign-off 34 min and the checks after it 3 min (runs/release5.rst, Stage times).
 - No valid or ready input of the unit reaches a clock-gate enable or more than 16 registers: the writeback and peer ingresses clock the free entry at their write pointer, and the release output is a two-entry queue (design review, Port paths into clock-gate enables, worked case by case before the RTL). The top's global placement stage checks both rules (it fails on route3's netlist). On that RTL the bench passes 16 of 16 items with 100% of lines and branches, the mutants 30 of 30 and 18 of 20 in control (the two known survivors), the four-state simulation with idle inputs at 0 and unknown, and `make test-latency` (10 cycles); new bench checks cover a peer beat without a credit, no bubble after a release stall and the release merge's round-robin, each seen to fail on a copy of the RTL that breaks it (tests/README.rst).
 - The slice from RTL to GDS (run route6) with the committed flow, its grid ties made with the grid and no route patch stage: a whole sign-off run from build/rsu_slice on commit 1affd89 gave SIGNOFF PASS (29 checks), and its shift simulation and target checks pass.
