@@ -98,7 +98,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-From a clean clone of commit 7eeac9a with an empty HOME it passed (coverage and mutants included) in 23 min 17 s on 15 cores that were also running the top's sign-off. It runs the project's tests (`make test`), the bench, mutants and coverage at the top (`signoff run signoff/rsu_top.toml --only lock,design,bench,mutants,coverage`), the bench at the slice, the slice flow through global placement with its floorplan and scan check (`scripts/check_floorplan.tcl`) and early sign-off, and the top's early sign-off on its synthesised netlist.
+From a clean clone of commit 8a7ccdf with an empty HOME it passed (coverage and mutants included) in 34 min 30 s on 15 cores with nothing else running; the top's bench, coverage and mutants took 34 min of it, and the mutants' survivors were 98 and 101 of the control draw, as before. Commit 7eeac9a, with the sign-off of the top running beside it, had taken 23 min 17 s. It runs the project's tests (`make test`), the bench, mutants and coverage at the top (`signoff run signoff/rsu_top.toml --only lock,design,bench,mutants,coverage`), the bench at the slice, the slice flow through global placement with its floorplan and scan check (`scripts/check_floorplan.tcl`) and early sign-off, and the top's early sign-off on its synthesised netlist.
 
 `make signoff` rebuilds both levels to GDS, writes the slice's views, and runs the sign-off command at each level and the project's checks (`make checks`), with the thread count of each run pinned in the Makefile: the slice's flow alone, then the top's flow beside the slice's sign-off, then the top's sign-off beside the checks that don't read its folder (`make checks-beside`), then flat timing and the top's target checks (`make checks-after`). It takes hours and runs outside CI. `make release` then runs `signoff run --release` at both levels into build/signoff-release and writes the hand-off views (`make handoff`) from the same databases. Other targets: `make slice` and `make top` (to GDS), `make views-slice`, `make place-slice`, `make place-top` (each stage saves its database under build/ and reruns only when its inputs change), `make model`, `make checks` (scan shift simulation, four-state simulation, target checks, flat timing), `make ir-hierarchy`, `make handoff`, `make count-slice-lanes`.
 
